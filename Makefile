@@ -1,0 +1,42 @@
+# ==============================================================================
+# Makefile    DRE build, checks and sign-off
+# ==============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 8
+SIGNOFF := signoff run signoff/dre.toml -j $(THREADS)
+
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+
+.PHONY: ci bench mutants cases early signoff
+
+# ==============================================================================
+# Function
+# ==============================================================================
+
+# The committed cases must be what the model generates now
+cases:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r -x '.*' build/cases tests/cases
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# ==============================================================================
+# Placement checks
+# ==============================================================================
+
+early: $(DRE_BUILD)/3_3_place.odb
+	$(SIGNOFF) --early $(DRE_BUILD)/3_3_place.odb --out build/signoff/early
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci: cases mutants place check-floorplan check-floorplan-bad early
