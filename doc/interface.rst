@@ -101,12 +101,15 @@ The output width is ``W_out = 6 N`` pixels and the input width is
 ``W_in = W_out + 8`` columns, so the widest stripe has 128 input and 120
 output columns. A stripe gives ``H_in - 8`` output rows.
 
-A GEOMETRY packet ends the current stripe. The DRE finishes every output row
+A GEOMETRY packet acts on its header beat and ends the current stripe. The
+DRE finishes every output row
 of that stripe whose nine input rows have all arrived, and the new geometry
 takes effect once the last beat of those rows has been transferred on the
 output stream. Until then, and until the bank swap of Section 3.3 is done, the
-DRE accepts no further input beat. A stripe that ends early simply gives fewer
-output rows. Rows of the stripe that have not arrived are never computed.
+DRE accepts no further input beat. Any beats of the GEOMETRY packet after its
+header are then dropped up to TLAST. A stripe that ends early simply gives
+fewer output rows. Rows of the stripe that have not arrived are never
+computed.
 
 A GEOMETRY packet with an output width outside 1 to 20, or with fewer than 9
 input rows, also ends the current stripe but loads no geometry, and its frame
@@ -195,8 +198,9 @@ Output row ``y`` of a stripe holds ``W_out`` restored pixels in ``N`` beats.
 Pixel ``k`` of beat ``j`` is column ``6j + k`` of the row, in bits
 ``10k+9:10k``. Bits 63:60 are 0. ``m_axis_tlast`` is set on the last beat of
 every output row, and ``m_axis_tuser`` on the first beat of output row 0 of
-every stripe. Rows leave in order, and no beat is sent for a row that is not
-complete.
+every stripe. Rows leave in order and always whole: a beat leaves as soon as
+its six pixels are computed, and every output row that is started is
+finished, also when its stripe is ended early by a GEOMETRY packet.
 
 5 Processing order
 ==================
@@ -210,8 +214,9 @@ earlier layer of the same schedule has written its whole row.
 Input row ``r`` is written only after the schedule of row ``r-2`` is
 finished. A schedule is finished when its L4 row, if it has one, has been
 added to the skip luma, so every luma and skip pixel that it reads has been
-read. This holds from the first rows of a stripe, and it is the only reason
-that ``s_axis_tready`` falls during a ROW packet.
+read. This holds from the first rows of a stripe. The luma memory takes one
+column a cycle, so a ROW payload beat also holds the input for about six
+cycles while its pixels are written.
 
 The luma and skip memories are never written and read at the same word in
 the same cycle. Where the input row's write meets a read of the same column,
