@@ -19,8 +19,8 @@ include flow/flow.mk
 # The committed cases must be what the model generates now
 cases:
 	rm -rf build/cases
-	python3 model/gen_cases.py --out build/cases
-	diff -r -x '.*' build/cases tests/cases
+	python3 model/gen_cases.py build/cases
+	for file in build/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench

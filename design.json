@@ -46,10 +46,12 @@
       "+test=gaps +seed=2",
       "+test=stripes",
       "+test=frames",
-      "+test=reset",
+      "+test=reset +seed=3",
+      "+test=resets +seed=6",
       "+test=malformed",
-      "+test=random_a +seed=3",
-      "+test=random_b +seed=4"
+      "+test=random_a +seed=4",
+      "+test=random_b +seed=5",
+      "+test=random_c +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
