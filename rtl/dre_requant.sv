@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dre_requant #(
-  parameter int ARRAY_PIXELS = 6
+  parameter int ARRAY_PIXELS = 5
 ) (
   input  logic                                clk,
   input  logic                                scan_en,

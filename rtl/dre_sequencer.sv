@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dre_sequencer #(
-  parameter int ARRAY_PIXELS = 6,
+  parameter int ARRAY_PIXELS = 5,
   parameter int QUEUE_PIXELS = 24
 ) (
   input  logic                    clk,
