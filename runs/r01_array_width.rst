@@ -27,7 +27,7 @@ Module                  P = 6     P = 5     P = 6, adder map
 ``dre_parser``          856       856       856
 Others                  1,179     1,179     1,181
 Total                   81,957    75,989    76,851
-Flip-flops              10,596    9,608     10,595
+Flip-flops              10,596    9,613     10,595
 SLVT share              35.6%     35.5%     17.0%
 ======================= ========= ========= ==================
 
