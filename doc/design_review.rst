@@ -1,0 +1,63 @@
+.. ============================================================================
+.. design_review.rst    Plan review findings and their coverage
+.. ============================================================================
+
+======================
+DRE plan review
+======================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was fixed before the RTL was written. A second reading of the
+plan added the cases S1 to S3. The covering test is a run of the
+self-checking testbench (``+test=NAME``), an assertion in the RTL or a step
+of the flow.
+
+The findings are listed in the following table.
+
+==== ======== ======================================== ============================================== ==========================================
+ID   Severity Failing case                             Fix                                            Covered by
+==== ======== ======================================== ============================================== ==========================================
+R1   high     Input rows 6 to 9 of a stripe overwrite  Input row r is written only after the          ``test=stripes``: two-stripe frame with
+              luma rows 2 to 5 before L1 reads them,   schedule of row r-2 has finished, from the     no input gaps, every output row compared
+              so output rows 0 to 5 are wrong          first row of a stripe                          with the model
+R2   high     Reset with the input idle never clocks   Every clock gate of a group that holds reset   ``test=reset``: reset after a swap with
+              the gated active-set flag, so the old    registers has its enable ORed with the reset   the input idle, then GEOMETRY and ROW give
+              set stays active                                                                        no output. Gate-level runs from random
+                                                                                                      and all-ones starts (sign-off gatesim)
+R3   high     The kit's regfile view charges 1.35 pJ   Sign-off reads a build-time copy of each       Sign-off power and IR on the routed
+              an edge, so macro power reads 88 mW      macro view with the kit's timing and no        design
+              instead of the stated 25 mW              power or leakage
+R4   high     Software that writes the white level     A white level of 0 selects 1023                The frozen design's stimulus on the ECO
+              field as 0 would blank the image after                                                  netlist
+              the change
+R5   medium   Six lanes draining one channel a cycle   Eight requantization lanes, one per output     ``test=workload``: random weights, every
+              cannot form line-buffer words within a   channel, drain one column a cycle              pixel compared with the model
+              9-cycle L1 group
+R6   medium   Pad pixels of the last ROW beat land on  No unit writes a column at or past the width  ``test=workload``: nonzero pad pixels.
+              columns 0 to 3 through the 7-bit address of what it writes                              RTL assertion on every line-buffer write
+                                                                                                      address
+R7   medium   A new white level clamps the previous    The white level is held with the pending       Two stripes at 1023 then 600 with a long
+              stripe's last rows                       geometry                                       output stall, on the ECO netlist
+R8   medium   ECO flip-flops outside the scan chains   Spare SDFH pools stitched into the chains      Scan shift simulation of the ECO netlist
+R9   medium   The core sized from synthesized area     Utilization counted on the floorplan           Floorplan check on the floorplan database
+              reads 55.8% after the scan swap and taps database after the swap and taps
+R10  medium   Requantization budget too small for its  Requantization budgeted at 16,000 cells, P    First synthesis counted per module
+              shadow, word registers and multipliers   set from the first synthesis
+R11  low      Window refill wait missing from the      Cycle table restated with the wait. The RTL    ``test=workload`` prints the figure
+              cycle table                              removes it with staging words
+R12  low      Throughput over N rows counted N rows    Measured between first beats of rows at least  ``test=workload``: two stripe heights
+              for N - 1 row periods                    8 apart                                        agree within 1%
+S1   medium   The input row write and an L1 or         The write waits one cycle when it meets a      Regfile model returns X on such a
+              residual read meet on one luma or skip   read of the same word                          collision. RTL assertion. Every run
+              word in one cycle
+S2   medium   A long output stall holds the last L4    A schedule is finished only when the           ``test=stall``: stalls of 5,000 to 9,000
+              group while the next input row           residual unit has read its last skip pixel     cycles at the end of a schedule
+              overwrites its skip pixels
+S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no beat after a GEOMETRY    ``test=frames``: a partial WEIGHTS packet
+              write the set about to become active     until it has taken effect and any swap is      right behind a frame-start GEOMETRY while
+                                                       done                                           the previous stripe drains
+==== ======== ======================================== ============================================== ==========================================

@@ -1,0 +1,109 @@
+.. ============================================================================
+.. verification.rst    DRE testbench, model and functional results
+.. ============================================================================
+
+=====================
+DRE verification
+=====================
+
+1 Reference model and cases
+===========================
+
+The reference model (``model/dre_model.py``) follows the arithmetic and
+packet rules of *DRE interface* bit for bit. It works at transaction level:
+it takes the accepted input beats and the resets, and returns the output
+beats with their TLAST and TUSER. ``model/gen_cases.py`` first checks the
+model against hand-computed requantization values (rounding of negative
+values, saturation, ReLU, a shift of 0), an identity network that must give
+twice the luma, the clamps at 0 and 1023, and a whole-stripe form of the
+model. It then writes every case from a fixed seed into ``tests/cases/`` as
+input lines (beats, idle cycles, waits and resets) and expected output
+beats. ``make cases`` regenerates them and fails if any committed case
+differs.
+
+2 Testbench
+===========
+
+The testbench (``tb/dre_tb.sv``) reads one case and drives the input stream
+with the gaps that the case asks for, and ``m_axis_tready`` with random and
+scripted stalls seeded by ``+seed``. It checks the following:
+
+- every output beat (tdata, tlast, tuser), in order, against the model
+- the AXI4-Stream hold rule on the output
+- after each valid GEOMETRY, that no input beat is accepted before the
+  previous stripe's output has left
+- the reset timing of the interface at every reset, power-up included:
+  ready and valid low from edge n + 3, and a beat offered as the reset ends
+  transferred at edge m + 4
+- output before a mid-traffic reset as an in-order prefix of the model's
+- 3,000 quiet cycles at the end with no further output
+- two watchdogs, on total cycles and on cycles without a transfer
+
+The RTL adds assertions of its own: no line-buffer write address reaches the
+width of what it writes, and the input row write never meets a read of the
+same luma or skip word in one cycle.
+
+The runs are listed in the following table.
+
+=================== =========================================================
+Run                 Content
+=================== =========================================================
+``workload``        Two full-width stripes of 19 and 28 rows at full rate
+                    with a random set and nonzero pad pixels. Prints
+                    ``FIGURE cycles_per_pixel`` and requires both stripe
+                    heights to agree within 1%
+``stall``           Random output gaps and stalls of 5,000 to 9,000 cycles
+                    at row starts and at the end of a schedule
+``gaps``            Random input gaps inside packets, a 2,500-cycle gap in
+                    a ROW, extreme requantization words
+``stripes``         A two-stripe frame with no input gaps (every row
+                    compared), two minimum stripes of one beat and 9 rows
+``frames``          A set written during a stripe, frame start with and
+                    without a new set, a partial WEIGHTS packet right behind
+                    a frame-start GEOMETRY, a short SCALES, L4 ReLU
+``reset``           Reset in mid-traffic, reset while an output beat waits,
+                    reset after a swap with the input idle
+``resets``          Ten resets swept across one row's schedule, one inside
+                    SCALES and one while a GEOMETRY waits on a stalled output
+``malformed``       Rows before configuration, unknown tags, overlong and
+                    short packets, invalid geometries, ``H_in`` = 16383
+``random_a``, ``b`` Random packets, widths 1 to 20, short and long rows,
+                    random resets
+``random_c``        As above with 40% gaps on both streams
+=================== =========================================================
+
+3 Results
+=========
+
+The results of ``signoff run signoff/dre.toml --only
+lock,design,bench,coverage,mutants`` at commit ``99a6d07`` (P = 5) are given
+in the following table.
+
+=============== ==============================================================
+Check           Result
+=============== ==============================================================
+bench           11 of 11 runs pass, 34.5 cycles per output pixel
+coverage        100% of lines, 99.6% of branches
+mutants         Pass. 28 of 30 over all modules and 17 of 20 in control
+                logic caught
+=============== ==============================================================
+
+The five surviving mutants are listed in the following table. Each one only
+changes power or logic whose effect no output can show, so no test can
+catch it. They are kept as listed misses, and the design is left as it is.
+
+===== ============================================ =============================================
+No.   Mutant                                       Why no output changes
+===== ============================================ =============================================
+11    Active weight bank enabled in every cycle    Its extra reads are never used, and the active
+                                                   bank is never written
+19    Window fetch continues past the layer width  The extra columns feed only output columns past
+                                                   the width, which are never written
+98    Window reset held off                        Its three-stage fill pipeline empties during
+                                                   the three cycles of the reset itself
+101   Every requantization lane active in L4       Only lane 0 is written in L4
+111   Pass end decoded outside the drain state     Its conditions are true only in that state
+===== ============================================ =============================================
+
+The gate-level simulation of the synthesized and final netlists is part of
+the whole sign-off run and is not repeated here.
