@@ -87,31 +87,70 @@ module dre_requant #(
     end
   end
 
-  // Lane words for the current layer
+  // ==========================================================================
+  // Lane words
+  // ==========================================================================
+
+  // The words of each lane are static over a pass, so they are selected into
+  // registers one cycle after the layer or a requantization word changes.
+  // The first column of a pass reaches the bias stage P + 15 cycles after
+  // that load at the earliest.
+  logic             lane_load;
+  logic             lane_clk;
+  logic [7:0][23:0] bias_select;
+  logic [7:0][15:0] multiplier_select;
+  logic [7:0][4:0]  shift_select;
   logic [7:0][23:0] lane_bias;
   logic [7:0][15:0] lane_multiplier;
   logic [7:0][4:0]  lane_shift;
+  logic [7:0]       lane_shift_zero;
   logic             lane_relu;
+  logic             lane_residual;
   logic [7:0]       lane_active;
+
+  always_ff @(posedge clk) lane_load <= (pass_layer != layer) | word_load;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      lane_bias[lane]       = (bias_word[lane]       & {24{layer[0]}})
-                            | (bias_word[lane+8]     & {24{layer[1]}})
-                            | (bias_word[lane+16]    & {24{layer[2]}});
-      lane_multiplier[lane] = (multiplier_word[lane]    & {16{layer[0]}})
-                            | (multiplier_word[lane+8]  & {16{layer[1]}})
-                            | (multiplier_word[lane+16] & {16{layer[2]}});
-      lane_shift[lane]      = (shift_word[lane]    & {5{layer[0]}})
-                            | (shift_word[lane+8]  & {5{layer[1]}})
-                            | (shift_word[lane+16] & {5{layer[2]}});
-      lane_active[lane]     = ~layer[3];
+      bias_select[lane]       = (bias_word[lane]       & {24{layer[0]}})
+                              | (bias_word[lane+8]     & {24{layer[1]}})
+                              | (bias_word[lane+16]    & {24{layer[2]}});
+      multiplier_select[lane] = (multiplier_word[lane]    & {16{layer[0]}})
+                              | (multiplier_word[lane+8]  & {16{layer[1]}})
+                              | (multiplier_word[lane+16] & {16{layer[2]}});
+      shift_select[lane]      = (shift_word[lane]    & {5{layer[0]}})
+                              | (shift_word[lane+8]  & {5{layer[1]}})
+                              | (shift_word[lane+16] & {5{layer[2]}});
     end
-    lane_bias[0]       = lane_bias[0]       | (bias_word[24]       & {24{layer[3]}});
-    lane_multiplier[0] = lane_multiplier[0] | (multiplier_word[24] & {16{layer[3]}});
-    lane_shift[0]      = lane_shift[0]      | (shift_word[24]      & {5{layer[3]}});
-    lane_active[0]     = 1'b1;
-    lane_relu          = ~layer[3] | relu_word;
+    bias_select[0]       = bias_select[0]       | (bias_word[24]       & {24{layer[3]}});
+    multiplier_select[0] = multiplier_select[0] | (multiplier_word[24] & {16{layer[3]}});
+    shift_select[0]      = shift_select[0]      | (shift_word[24]      & {5{layer[3]}});
+  end
+
+  dre_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (lane_load),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  // The shift is held as s - 1, which is what the shift stage applies
+  always_ff @(posedge lane_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_bias[lane]       <= bias_select[lane];
+      lane_multiplier[lane] <= multiplier_select[lane];
+      lane_shift[lane]      <= shift_select[lane] - 5'd1;
+      lane_shift_zero[lane] <= (shift_select[lane] == 5'd0);
+    end
+    lane_relu     <= ~layer[3] | relu_word;
+    lane_residual <= layer[3];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_active[lane] = ~layer[3];
+    end
+    lane_active[0] = 1'b1;
   end
 
   // ==========================================================================
@@ -217,30 +256,86 @@ module dre_requant #(
   end
 
   // ==========================================================================
+  // Carry-save compression
+  // ==========================================================================
+
+  // Three words to a sum and a carry word. The multi-operand adds of the bias
+  // and product stages are compressed here by hand, because the synthesis
+  // mapping of such an add ripples carries between columns and takes most of
+  // a cycle. Only the final add of two words is left to the mapping.
+  function automatic logic [41:0] compress_sum(logic [41:0] a, logic [41:0] b, logic [41:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [41:0] compress_carry(logic [41:0] a, logic [41:0] b, logic [41:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Words left after each level of three-to-two compression
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  localparam int SUM_ROWS       = 9;
+  localparam int SUM_LEVELS     = 4;
+  localparam int PRODUCT_ROWS   = 16;
+  localparam int PRODUCT_LEVELS = 6;
+
+  // ==========================================================================
   // Stage 1 bias and L4 lane sum
   // ==========================================================================
 
-  logic signed [26:0] lane_sum;
-  logic [7:0][24:0]   biased_next;
-  logic [7:0][24:0]   biased_1;
-  logic               valid_1;
-  logic               write_ok_1;
-  logic               row_end_1;
-  logic [7:0]         x_1;
+  // Lane 0 adds its bias and, in L4, the seven other lane values. The sum is
+  // kept to 25 bits, which holds every biased value.
+  logic [41:0]      sum_rows [SUM_ROWS];
+  logic [7:0][24:0] biased_next;
+  logic [7:0][24:0] biased_1;
+  logic             valid_1;
+  logic             write_ok_1;
+  logic             row_end_1;
+  logic [7:0]       x_1;
 
-  always_comb begin
-    lane_sum = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_sum = lane_sum + 27'(signed'(value_0[lane]));
+  assign sum_rows[0] = 42'(signed'(lane_bias[0]));
+  assign sum_rows[1] = 42'(signed'(value_0[0]));
+
+  for (genvar lane = 1; lane < 8; lane++) begin : g_sum_row
+    assign sum_rows[lane+1] = 42'(signed'(value_0[lane] & {24{lane_residual}}));
+  end
+
+  for (genvar level = 0; level < SUM_LEVELS; level++) begin : g_sum_level
+    localparam int ROWS   = rows_after(SUM_ROWS, level);
+    localparam int GROUPS = ROWS / 3;
+
+    logic [41:0] words [ROWS];
+    logic [41:0] reduced [rows_after(SUM_ROWS, level + 1)];
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_word
+      if (level == 0) begin : g_first
+        assign words[row] = sum_rows[row];
+      end else begin : g_next
+        assign words[row] = g_sum_level[level-1].reduced[row];
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign reduced[2*group]   = compress_sum(words[3*group], words[3*group+1], words[3*group+2]);
+      assign reduced[2*group+1] = compress_carry(words[3*group], words[3*group+1], words[3*group+2]);
+    end
+
+    for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : g_pass
+      assign reduced[row-GROUPS] = words[row];
     end
   end
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
+    biased_next[0] = g_sum_level[SUM_LEVELS-1].reduced[0][24:0] + g_sum_level[SUM_LEVELS-1].reduced[1][24:0];
+    for (int lane = 1; lane < 8; lane++) begin
       biased_next[lane] = 25'(signed'(value_0[lane])) + 25'(signed'(lane_bias[lane]));
-    end
-    if (layer[3]) begin
-      biased_next[0] = 25'(lane_sum + 27'(signed'(lane_bias[0])));
     end
   end
 
@@ -275,12 +370,14 @@ module dre_requant #(
   end
 
   // ==========================================================================
-  // Stage 2 partial products
+  // Stage 2 product in carry-save form
   // ==========================================================================
 
-  // The 25 x 16 product is split into two 25 x 8 products, added in stage 3.
-  logic [7:0][32:0] high_product;
-  logic [7:0][32:0] low_product;
+  // One row for each multiplier bit. The sign bit of each row is inverted
+  // and the correction 2^41 + 2^40 + 2^24 is folded into row 0, so that no
+  // row needs sign extension.
+  logic [7:0][41:0] product_sum_2;
+  logic [7:0][41:0] product_carry_2;
   logic             valid_2;
   logic             write_ok_2;
   logic             row_end_2;
@@ -288,8 +385,48 @@ module dre_requant #(
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_stage_2
     logic        stage_clk;
-    logic [32:0] high;
-    logic [32:0] low;
+    logic [41:0] rows [PRODUCT_ROWS];
+    logic [15:0] negative;
+    logic [41:0] sum;
+    logic [41:0] carry;
+
+    for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : g_product_row
+      logic [23:0] magnitude;
+
+      assign negative[row] = lane_multiplier[lane][row] & biased_1[lane][24];
+      assign magnitude     = biased_1[lane][23:0] & {24{lane_multiplier[lane][row]}};
+
+      if (row == 0) begin : g_corrected
+        assign rows[row] = {2'b11, 14'd0, ~negative[row], negative[row], magnitude};
+      end else begin : g_plain
+        assign rows[row] = {17'd0, ~negative[row], magnitude} << row;
+      end
+    end
+
+    for (genvar level = 0; level < PRODUCT_LEVELS; level++) begin : g_level
+      localparam int ROWS   = rows_after(PRODUCT_ROWS, level);
+      localparam int GROUPS = ROWS / 3;
+
+      logic [41:0] words [ROWS];
+      logic [41:0] reduced [rows_after(PRODUCT_ROWS, level + 1)];
+
+      for (genvar row = 0; row < ROWS; row++) begin : g_word
+        if (level == 0) begin : g_first
+          assign words[row] = rows[row];
+        end else begin : g_next
+          assign words[row] = g_level[level-1].reduced[row];
+        end
+      end
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        assign reduced[2*group]   = compress_sum(words[3*group], words[3*group+1], words[3*group+2]);
+        assign reduced[2*group+1] = compress_carry(words[3*group], words[3*group+1], words[3*group+2]);
+      end
+
+      for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : g_pass
+        assign reduced[row-GROUPS] = words[row];
+      end
+    end
 
     dre_clock_gate u_stage_gate (
       .clk       (clk),
@@ -299,12 +436,12 @@ module dre_requant #(
     );
 
     always_ff @(posedge stage_clk) begin
-      high <= signed'(biased_1[lane]) * signed'({1'b0, lane_multiplier[lane][15:8]});
-      low  <= signed'(biased_1[lane]) * signed'({1'b0, lane_multiplier[lane][7:0]});
+      sum   <= g_level[PRODUCT_LEVELS-1].reduced[0];
+      carry <= g_level[PRODUCT_LEVELS-1].reduced[1];
     end
 
-    assign high_product[lane] = high;
-    assign low_product[lane]  = low;
+    assign product_sum_2[lane]   = sum;
+    assign product_carry_2[lane] = carry;
   end
 
   always_ff @(posedge clk) begin
@@ -322,32 +459,18 @@ module dre_requant #(
   end
 
   // ==========================================================================
-  // Stage 3 product and shift
+  // Stage 3 product
   // ==========================================================================
 
-  // Shifting by s - 1 here and halving with rounding in stage 4 gives
-  // floor((p + 2^(s-1)) / 2^s). A shift of 0 doubles instead.
-  logic [7:0][41:0] shifted_3;
+  logic [7:0][41:0] product_3;
   logic             valid_3;
   logic             write_ok_3;
   logic             row_end_3;
   logic [7:0]       x_3;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_stage_3
-    logic               stage_clk;
-    logic signed [41:0] product;
-    logic signed [41:0] shifted;
-    logic        [41:0] stored;
-
-    assign product = 42'(signed'({high_product[lane], 8'd0})) + 42'(signed'(low_product[lane]));
-
-    always_comb begin
-      if (lane_shift[lane] == 5'd0) begin
-        shifted = product <<< 1;
-      end else begin
-        shifted = product >>> (lane_shift[lane] - 5'd1);
-      end
-    end
+    logic        stage_clk;
+    logic [41:0] stored;
 
     dre_clock_gate u_stage_gate (
       .clk       (clk),
@@ -356,9 +479,9 @@ module dre_requant #(
       .gated_clk (stage_clk)
     );
 
-    always_ff @(posedge stage_clk) stored <= shifted;
+    always_ff @(posedge stage_clk) stored <= product_sum_2[lane] + product_carry_2[lane];
 
-    assign shifted_3[lane] = stored;
+    assign product_3[lane] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -376,22 +499,73 @@ module dre_requant #(
   end
 
   // ==========================================================================
-  // Stage 4 round, saturate and ReLU
+  // Stage 4 shift
   // ==========================================================================
 
-  logic [7:0][7:0] result_4;
-  logic            valid_4;
-  logic            write_ok_4;
-  logic            row_end_4;
-  logic [7:0]      x_4;
+  // Shifting by s - 1 here and halving with rounding in stage 5 gives
+  // floor((p + 2^(s-1)) / 2^s). A shift of 0 doubles instead.
+  logic [7:0][41:0] shifted_4;
+  logic             valid_4;
+  logic             write_ok_4;
+  logic             row_end_4;
+  logic [7:0]       x_4;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_stage_4
+    logic               stage_clk;
+    logic signed [41:0] shifted;
+    logic        [41:0] stored;
+
+    always_comb begin
+      if (lane_shift_zero[lane]) begin
+        shifted = signed'(product_3[lane]) <<< 1;
+      end else begin
+        shifted = signed'(product_3[lane]) >>> lane_shift[lane];
+      end
+    end
+
+    dre_clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (valid_3 & lane_active[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) stored <= shifted;
+
+    assign shifted_4[lane] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x_4        <= x_3;
+    write_ok_4 <= write_ok_3;
+    row_end_4  <= row_end_3;
+  end
+
+  // ==========================================================================
+  // Stage 5 round, saturate and ReLU
+  // ==========================================================================
+
+  logic [7:0][7:0] result_5;
+  logic            valid_5;
+  logic            write_ok_5;
+  logic            row_end_5;
+  logic [7:0]      x_5;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_stage_5
     logic               stage_clk;
     logic signed [41:0] rounded;
     logic        [7:0]  result;
     logic        [7:0]  stored;
 
-    assign rounded = (signed'(shifted_3[lane]) + 42'sd1) >>> 1;
+    assign rounded = (signed'(shifted_4[lane]) + 42'sd1) >>> 1;
 
     always_comb begin
       if (rounded > 42'sd127) begin
@@ -408,49 +582,60 @@ module dre_requant #(
 
     dre_clock_gate u_stage_gate (
       .clk       (clk),
-      .enable    (valid_3 & lane_active[lane]),
+      .enable    (valid_4 & lane_active[lane]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
 
     always_ff @(posedge stage_clk) stored <= result;
 
-    assign result_4[lane] = stored;
+    assign result_5[lane] = stored;
   end
 
   logic [3:0] write_slot;
 
-  assign write_slot = {4{valid_3 & write_ok_3}} & (4'd1 << row_slot);
+  assign write_slot = {4{valid_4 & write_ok_4}} & (4'd1 << row_slot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_4          <= 1'b0;
+      valid_5          <= 1'b0;
       row_write_enable <= '0;
     end else begin
-      valid_4          <= valid_3;
+      valid_5          <= valid_4;
       row_write_enable <= {write_slot & {4{layer[2]}}, write_slot & {4{layer[1]}}, write_slot & {4{layer[0]}}};
     end
   end
 
   always_ff @(posedge clk) begin
-    x_4        <= x_3;
-    write_ok_4 <= write_ok_3;
-    row_end_4  <= row_end_3;
+    x_5        <= x_4;
+    write_ok_5 <= write_ok_4;
+    row_end_5  <= row_end_4;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The lane words never reload while a column that reads them is in flight
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(lane_load && (valid_0 || valid_1 || valid_2 || valid_3 || valid_4)));
+    end
   end
 
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
-  assign row_write_address = x_4[6:0];
-  assign row_write_data    = result_4;
-  assign layer_done        = valid_4 & row_end_4 & ~layer[3];
+  assign row_write_address = x_5[6:0];
+  assign row_write_data    = result_5;
+  assign layer_done        = valid_5 & row_end_5 & ~layer[3];
 
-  assign lookahead_valid   = valid_1 & write_ok_1 & layer[3];
-  assign lookahead_x       = x_1[6:0];
-  assign pixel_valid       = valid_4 & write_ok_4 & layer[3];
-  assign pixel_x           = x_4;
-  assign pixel_row_end     = valid_4 & row_end_4 & layer[3];
-  assign residual          = result_4[0];
+  assign lookahead_valid   = valid_2 & write_ok_2 & layer[3];
+  assign lookahead_x       = x_2[6:0];
+  assign pixel_valid       = valid_5 & write_ok_5 & layer[3];
+  assign pixel_x           = x_5;
+  assign pixel_row_end     = valid_5 & row_end_5 & layer[3];
+  assign residual          = result_5[0];
 
 endmodule
