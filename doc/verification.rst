@@ -76,14 +76,14 @@ Run                 Content
 =========
 
 The results of ``signoff run signoff/dre.toml --only
-lock,design,bench,coverage,mutants`` at commit ``99a6d07`` (P = 5) are given
+lock,design,bench,coverage,mutants`` at commit ``4fa153b`` (P = 5) are given
 in the following table.
 
 =============== ==============================================================
 Check           Result
 =============== ==============================================================
-bench           11 of 11 runs pass, 34.5 cycles per output pixel
-coverage        100% of lines, 99.6% of branches
+bench           11 of 11 runs pass, 34.53 cycles per output pixel
+coverage        100% of lines, 100% of branches
 mutants         Pass. 28 of 30 over all modules and 17 of 20 in control
                 logic caught
 =============== ==============================================================
@@ -97,7 +97,7 @@ No.   Mutant                                       Why no output changes
 ===== ============================================ =============================================
 11    Active weight bank enabled in every cycle    Its extra reads are never used, and the active
                                                    bank is never written
-19    Window fetch continues past the layer width  The extra columns feed only output columns past
+20    Window fetch continues past the layer width  The extra columns feed only output columns past
                                                    the width, which are never written
 98    Window reset held off                        Its three-stage fill pipeline empties during
                                                    the three cycles of the reset itself
