@@ -32,8 +32,8 @@ mutants:
 # Placement checks
 # ==============================================================================
 
-early: $(DRE_BUILD)/3_3_place.odb
-	$(SIGNOFF) --early $(DRE_BUILD)/3_3_place.odb --out build/signoff/early
+early: $(DRE_BUILD)/3_4_place.odb
+	$(SIGNOFF) --early $(DRE_BUILD)/3_4_place.odb --out build/signoff/early
 
 # ==============================================================================
 # Continuous integration

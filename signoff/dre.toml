@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 4.0
 
 [files]
-synth = "build/dre/results/1_synth.v"
+synth = "build/dre/1_synth.v"
 odb   = "build/dre/final/dre.odb"
 gds   = "build/dre/final/dre.gds"
 
@@ -40,6 +40,15 @@ name  = "fakeram_256x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib   = "build/dre/macros/fakeram_256x64.lib"
 model = ["sim/fakeram_256x64.v"]
+
+# ==============================================================================
+# Netlist
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "six 10-bit pixels fill bits 59 to 0 of an output beat, and bits 63 to 60 are 0 by the interface specification"
 
 # ==============================================================================
 # Scan

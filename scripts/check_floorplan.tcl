@@ -1,0 +1,394 @@
+# ==============================================================================
+# check_floorplan.tcl    Floorplan and scan targets of the placed DRE
+# ==============================================================================
+
+set root  $::env(DRE_ROOT)
+set build $::env(DRE_BUILD)
+
+set failures 0
+proc fail {item message} {
+    global failures
+    incr failures
+    puts [format "FAIL  %-14s %s" $item $message]
+}
+proc pass {item message} {
+    puts [format "pass  %-14s %s" $item $message]
+}
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "FLOORPLAN CHECK FAIL ($failures)"
+        exit 1
+    }
+    puts "FLOORPLAN CHECK PASS"
+    exit 0
+}
+
+# A database that is missing or unreadable fails the check
+proc load {path} {
+    if {![file readable $path]} {
+        fail input "$path is missing"
+        finish
+    }
+    set db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $db $path} message] || [$db getChip] eq "NULL"} {
+        fail input "$path can't be read: $message"
+        finish
+    }
+    return $db
+}
+
+# A setting that can't be found in its flow script fails the check
+proc setting {file pattern} {
+    global root
+    set path $root/flow/$file
+    if {![file readable $path]} {
+        fail settings "$path is missing"
+        return {}
+    }
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set found [regexp -inline -line -- $pattern $text]
+    if {![llength $found]} {
+        fail settings "no line matching '$pattern' in flow/$file"
+        return {}
+    }
+    return [lrange $found 1 end]
+}
+
+set floorplan_db [load $build/2_5_scan_swap.odb]
+set placed_db    [load $build/3_4_place.odb]
+set floorplan    [[$floorplan_db getChip] getBlock]
+set placed       [[$placed_db getChip] getBlock]
+set dbu          [$placed getDbUnitsPerMicron]
+
+# A test case edits the databases here, and the check must then fail
+if {[info exists ::env(CHECK_CASE)]} {
+    puts "applying [file tail $::env(CHECK_CASE)]"
+    if {[catch {source $::env(CHECK_CASE)} message]} {
+        fail input "case can't be applied: $message"
+        finish
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# ==============================================================================
+# Utilization
+# ==============================================================================
+
+# Cells, taps and macros over the core, on the floorplan after the scan swap
+set area 0.0
+foreach inst [$floorplan getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core [$floorplan getCoreArea]
+set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+set detail [format "%.2f%% (%.1f um2 in %.1f x %.1f um)" $utilization $area [um [$core dx]] [um [$core dy]]]
+if {abs($utilization - 53.0) <= 0.5} {
+    pass utilization $detail
+} else {
+    fail utilization "$detail, target 53% within 0.5"
+}
+
+set die [$placed getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - 2.0) < 0.001 && abs(double([$core dx]) / [$core dy] - 2.0) < 0.001} {
+    pass outline [format "die %.2f x %.2f um, core and die 2:1" [um [$die dx]] [um [$die dy]]]
+} else {
+    fail outline [format "die %.2f x %.2f um is not 2:1" [um [$die dx]] [um [$die dy]]]
+}
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+proc find_macro {block name master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [lsearch -exact [split [$inst getName] /] $name] >= 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set row {u_luma u_lbuf_l2_r0 u_lbuf_l2_r1 u_lbuf_l2_r2 u_lbuf_l2_r3 u_lbuf_l3_r0 u_lbuf_l3_r1
+         u_lbuf_l3_r2 u_lbuf_l3_r3 u_lbuf_l4_r0 u_lbuf_l4_r1 u_lbuf_l4_r2 u_lbuf_l4_r3 u_skip}
+set banks {u_wbank0 u_wbank1}
+set core [$placed getCoreArea]
+
+set macros {}
+foreach name $row {
+    dict set macros $name [find_macro $placed $name fakeregfile_128x64]
+}
+foreach name $banks {
+    dict set macros $name [find_macro $placed $name fakeram_256x64]
+}
+set missing [dict keys [dict filter $macros script {name found} {expr {[llength $found] != 1}}]]
+if {[llength $missing]} {
+    fail macros "not found once: $missing"
+    finish
+}
+
+# Facing pairs: the west macro mirrored, pin edges 12 um apart
+proc check_pair {item west east edge} {
+    global macros core
+    set west [dict get $macros $west]
+    set east [dict get $macros $east]
+    set problems {}
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+        lappend problems "orientations [$west getOrient] [$east getOrient], want MY R0"
+    }
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {abs($channel - 12.0) > 0.5} {
+        lappend problems [format "channel %.2f um" $channel]
+    }
+    foreach inst [list $west $east] {
+        set box [$inst getBBox]
+        set gap [expr {$edge eq "north" ? [um [expr {[$core yMax] - [$box yMax]}]] : [um [expr {[$box yMin] - [$core yMin]}]]}]
+        if {$gap < 0 || $gap > 1.0} {
+            lappend problems [format "%s is %.2f um from the %s core edge" [$inst getName] $gap $edge]
+        }
+        if {[$box xMin] % 54 || [$box yMin] % 48} {
+            lappend problems "[$inst getName] off the site or M4 track grid"
+        }
+    }
+    if {[llength $problems]} {
+        fail macros "[join $item { | }]: [join $problems {, }]"
+    } else {
+        pass macros [format "%s facing, channel %.2f um" [join $item " | "] $channel]
+    }
+}
+
+foreach {west east} $row {
+    check_pair [list $west $east] $west $east north
+}
+check_pair $banks u_wbank0 u_wbank1 south
+set order [lsort -integer [lmap name $row {[[dict get $macros $name] getBBox] xMin}]]
+if {$order ne [lmap name $row {[[dict get $macros $name] getBBox] xMin}]} {
+    fail macros "line-buffer row is not in data-flow order west to east"
+}
+
+# ==============================================================================
+# Keep-outs
+# ==============================================================================
+
+set keepout [lindex [setting taps.tcl {^set keepout\s+([0-9.]+)}] 0]
+if {$keepout ne ""} {
+    set halo [expr {round($keepout * $dbu)}]
+    set intruders {}
+    foreach inst [$placed getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict for {name macro} $macros {
+            set zone [$macro getBBox]
+            if {[$box xMax] > [$zone xMin] - $halo && [$box xMin] < [$zone xMax] + $halo &&
+                [$box yMax] > [$zone yMin] - $halo && [$box yMin] < [$zone yMax] + $halo} {
+                lappend intruders "[$inst getName] by $name"
+            }
+        }
+    }
+    if {[llength $intruders]} {
+        fail keepouts "[llength $intruders] cells within $keepout um of a macro: [join [lrange $intruders 0 4] {, }]"
+    } else {
+        pass keepouts "no cell within $keepout um of a macro"
+    }
+}
+
+# ==============================================================================
+# Pin sides
+# ==============================================================================
+
+proc side {bterm} {
+    global placed
+    set die [$placed getDieArea]
+    set box [$bterm getBBox]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    return inside
+}
+
+set bank_west [[[dict get $macros u_wbank0] getBBox] xMin]
+set misplaced {}
+set counted 0
+foreach bterm [$placed getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    switch -glob -- $name {
+        s_axis_* { set want west }
+        m_axis_* { set want east }
+        default  { set want south }
+    }
+    incr counted
+    set have [side $bterm]
+    if {$have ne $want} {
+        lappend misplaced "$name on $have, want $want"
+    } elseif {$want eq "south" && [[$bterm getBBox] xMax] > $bank_west} {
+        lappend misplaced "$name east of the weight banks"
+    }
+}
+if {[llength $misplaced]} {
+    fail pins "[llength $misplaced] of $counted: [join [lrange $misplaced 0 4] {, }]"
+} else {
+    pass pins "$counted signal pins on their edges"
+}
+
+# ==============================================================================
+# Scan flops
+# ==============================================================================
+
+set scan 0
+set plain {}
+foreach inst [$placed getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set name [$master getName]
+    if {[string match SDFH* $name]} {
+        incr scan
+    } elseif {![string match ICG* $name]} {
+        lappend plain "[$inst getName] ($name)"
+    }
+}
+if {[llength $plain] || $scan == 0} {
+    fail scan "$scan SDFH, [llength $plain] other flops: [join [lrange $plain 0 4] {, }]"
+} else {
+    pass scan "all $scan flops are SDFH"
+}
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+# What a net reaches through buffers and inverters: scan inputs and ports
+proc chain_targets {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$placed findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend broken "scan_in\[$chain\] missing"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    while {1} {
+        set targets [chain_targets $net]
+        if {[llength $targets] != 1} {
+            lappend broken "chain $chain splits or stops after $length flops at [$net getName] ([llength $targets] targets: [lmap t $targets {expr {[lindex $t 0] eq "port" ? [lindex $t 1] : [[lindex $t 1] getName]}}])"
+            break
+        }
+        lassign [lindex $targets 0] kind target
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$chain\]"} {
+                lappend broken "chain $chain ends on $target"
+            }
+            break
+        }
+        incr length
+        set net [[$target findITerm QN] getNet]
+        if {$net eq "NULL" || $length > $scan} {
+            lappend broken "chain $chain stops at [$target getName]"
+            break
+        }
+    }
+    lappend lengths $length
+}
+set total [tcl::mathop::+ {*}$lengths]
+if {[llength $broken]} {
+    fail chains [join [lrange $broken 0 4] {, }]
+} elseif {$total != $scan || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail chains "lengths [join $lengths {, }] hold $total of $scan flops"
+} else {
+    pass chains "8 chains of [join $lengths {, }] flops"
+}
+
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+
+set layers [setting setup.tcl {set_routing_layers -signal (M[0-9])-(M[0-9]) -clock (M[0-9])-(M[0-9])}]
+if {[llength $layers] == 4} {
+    lassign $layers signal_low signal_high clock_low clock_high
+    if {$signal_high ne "M7" || $clock_high ne "M7"} {
+        fail layers "flow routes signals to $signal_high and clocks to $clock_high, want M7"
+    } else {
+        pass layers "signals $signal_low-$signal_high, clocks $clock_low-$clock_high"
+    }
+}
+
+set top_level [[[$placed_db getTech] findLayer M7] getRoutingLevel]
+set above {}
+foreach bterm [$placed getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend above [$bterm getName]
+            }
+        }
+    }
+}
+set power_layers {}
+foreach net [$placed getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer in {M8 M9}} {
+                if {[$net getSigType] ni {POWER GROUND}} {
+                    lappend above [$net getName]
+                } else {
+                    dict set power_layers $layer 1
+                }
+            }
+        }
+    }
+}
+if {[llength $above]} {
+    fail layers "signals above M7: [join [lrange [lsort -unique $above] 0 4] {, }]"
+} elseif {[lsort [dict keys $power_layers]] ne {M8 M9}} {
+    fail layers "power straps on [dict keys $power_layers], want M8 and M9"
+} else {
+    pass layers "M8 and M9 carry power straps alone"
+}
+
+finish
