@@ -1,0 +1,318 @@
+.. ============================================================================
+.. plan.rst    DRE specification, floorplan and clocking
+.. ============================================================================
+
+==================
+DRE specification
+==================
+
+1 Design
+========
+
+The detail restoration engine (DRE) restores luma texture that denoise has
+removed. It sits after demosaic and denoise in the camera ISP, takes the luma
+plane in vertical stripes of up to 128 input columns, runs a fixed four-layer
+quantized CNN over each stripe and adds the network's output back to the
+input luma. The block is hardened flat in ASAP7 at 1.06 GHz (943 ps), as one
+level ``dre`` whose top module is ``dre``, with 16 SRAM macros.
+
+The network is given in the following table. The convolutions are unpadded,
+so a 128-column input stripe gives 126, 124, 122 and 120 columns.
+
+===== ====== ======= ==================== ============ =========== ==========
+Layer In ch  Out ch  Input operand        Weight words MACs/pixel  Columns
+===== ====== ======= ==================== ============ =========== ==========
+L1    1      8       10-bit luma          9            72          126
+L2    8      8       INT8, 0 to 127       72           576         124
+L3    8      8       INT8, 0 to 127       72           576         122
+L4    8      1       INT8, 0 to 127       9            72          120
+===== ====== ======= ==================== ============ =========== ==========
+
+Every output channel has a requantization word (bias, 16-bit multiplier,
+rounding right shift). ReLU is always applied in L1 to L3 and is selected by
+a bit of the word in L4, whose signed output is the residual. The restored
+pixel is the luma at the same position plus the residual, clamped to 0 and
+1023. Packets, fields, arithmetic and the ordering rules are specified in
+*DRE interface*, which is the reference for the testbench and the model.
+
+2 Interfaces
+============
+
+The ports and their budgets are listed in the following table. All are
+synchronous to ``clk``, and the budgets are the external delays that the
+specification gives against the mean clock arrival at the registers.
+
+======================================== ==== ====== ====== =================
+Port                                     Dir  Width  Edge   External delay
+======================================== ==== ====== ====== =================
+``clk``                                  in   1      south  
+``rst_n``, ``scan_en``                   in   1      south  472 ps
+``scan_in``                              in   8      south  472 ps
+``scan_out``                             out  8      south  472 ps
+``s_axis_tdata``                         in   64     west   425 ps
+``s_axis_tvalid``, ``s_axis_tlast``      in   1      west   425 ps
+``s_axis_tready``                        out  1      west   425 ps
+``m_axis_tdata``                         out  64     east   613 ps
+``m_axis_tvalid``, ``tlast``, ``tuser``  out  1      east   613 ps
+``m_axis_tready``                        in   1      east   613 ps
+======================================== ==== ====== ====== =================
+
+Every input packet starts with a tagged header beat and ends with TLAST.
+Configuration (geometry, requantization words and weights) arrives in-band,
+so ``clk`` is the only functional clock.
+
+3 Units
+=======
+
+The units are listed in the following table with the planned size at six
+pixels across the array and the size that the first synthesis gave (Section
+12). One module goes in each file, and the SRAMs and clock gates sit behind
+the wrappers ``dre_sram_1r1w``, ``dre_sram_sp`` and ``dre_clock_gate``.
+
+======================= ================================================ ========
+Module                  Function                                         Planned
+======================= ================================================ ========
+``dre_stream_in``       West-edge register slice                         300
+``dre_parser``          Tags, geometry, weight and luma row writes       900
+``dre_weight_store``    Two weight banks, swap, broadcast register       400
+``dre_line_buffer``     14 row macros, read and write buses              5,000
+``dre_window``          3 x (P + 2) window of 64-bit words               2,500
+``dre_mac_array``       8 lanes by P pixels, 24-bit accumulators         29,000
+``dre_requant``         Shadow sums, L4 lane sum, 8 requantization lanes 16,000
+``dre_residual``        Skip read, add and clamp, six-pixel packing      500
+``dre_stream_out``      East-edge skid buffer                            300
+``dre_sequencer``       Layer, row and group schedule, interlocks        900
+======================= ================================================ ========
+
+The array is 8 lanes by P pixels (``ARRAY_PIXELS``). In L1 to L3 a lane is an
+output channel: each cycle one weight word is read from the active bank and
+byte ``i`` goes to the P multipliers of lane ``i``, while one activation of
+each pixel column goes to all 8 lanes. In L4 a lane is an input channel: each
+multiplier takes its own channel byte from the window, and the requantization
+unit adds the 8 lane sums of each pixel before it requantizes them.
+
+4 Memories
+==========
+
+The macros are listed in the following table. Every 1R1W macro has its read
+and write clocks on ``clk``.
+
+============================== ================== =========== =================================
+Instances                      Macro              Size (um)   Content
+============================== ================== =========== =================================
+``u_lbuf_l2_r0`` to ``r3``     fakeregfile_128x64 8.36 x 33.6 Four rows of L2 input, 8 channels a word
+``u_lbuf_l3_r0`` to ``r3``     fakeregfile_128x64 8.36 x 33.6 Four rows of L3 input
+``u_lbuf_l4_r0`` to ``r3``     fakeregfile_128x64 8.36 x 33.6 Four rows of L4 input
+``u_luma``                     fakeregfile_128x64 8.36 x 33.6 Four luma rows, one column a word
+``u_skip``                     fakeregfile_128x64 8.36 x 33.6 Six-row luma delay for the residual
+``u_wbank0``, ``u_wbank1``     fakeram_256x64     16.72 x 42  Active and next weight set
+============================== ================== =========== =================================
+
+A weight set uses 187 of the 256 words of a bank (162 weight and 25
+requantization words). ``u_luma`` uses 40 and ``u_skip`` 60 of their 64
+bits, each row in a 10-bit field written through the bit mask. The kit
+provides only a typical timing view of each macro, so sign-off derates them
+by 10%, which puts the read at about 240 ps. All signal pins are on M4 at the
+macro's left edge, and each input needs 50 ps of hold.
+
+5 Schedule and throughput
+=========================
+
+Layers run depth first. When input row ``r`` is complete the sequencer runs
+L1 row ``r-2``, L2 row ``r-4``, L3 row ``r-6`` and L4 row ``r-8``, each as a
+pass of groups of P columns from left to right. A layer starts only when the
+layer before it has written its whole row, so no read can overtake a write.
+Input row ``r`` is written only after the schedule of row ``r-2`` has
+finished, including the residual's read of its skip pixels, so the four-row
+luma buffer and the six-row skip delay are never overwritten before they are
+read (the first rows of a stripe included).
+
+The cycles for one 128-column input row are given in the following table for
+each array width, with the window refill wait of P - 4 cycles a group and
+without the pipeline fill at each layer change.
+
+=== ==== ===== ====== ====== ===== =========== ========================
+P   MACs L1    L2     L3     L4    Refill wait Cycles per output pixel
+=== ==== ===== ====== ====== ===== =========== ========================
+4   32   288   2,232  2,232  270   0           41.9
+5   40   234   1,800  1,800  216   100         34.6
+6   48   189   1,512  1,512  180   166         29.7
+8   64   144   1,152  1,152  135   252         23.6
+=== ==== ===== ====== ====== ===== =========== ========================
+
+The specification allows at most 40 cycles per output pixel, so P = 4 is
+ruled out and P is chosen from 5 to 8 by the cell count of the first
+synthesis.
+
+At P = 5 each L1 and L4 group is 9 cycles and each L2 and L3 group is 72
+cycles. The window keeps P staging words for each of its three rows, so the
+next group's columns are loaded while the current group runs and the refill
+wait of the table does not occur. The workload run of the testbench measures
+34.5 cycles per output pixel at P = 5 (Section 12).
+
+6 Clocks, reset and test
+========================
+
+``clk`` is the only clock. The sign-off modes are given in the following
+table. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both.
+
+====== ======== ============ ==========================================
+Mode   Period   ``scan_en``  Paths timed
+====== ======== ============ ==========================================
+func   943 ps   0            Functional paths, ports at their budgets
+shift  5.0 ns   free         Shift and capture paths, ports at the same
+                             shares of the period
+====== ======== ============ ==========================================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the macros, whose only view is typical.
+
+``rst_n`` is synchronous and active low. It enters one register near the
+south pins, and a copy of that register for each unit drives a last
+register inside the unit, so every control register sees the reset exactly
+three cycles after ``rst_n`` is sampled. Only control registers are reset.
+A synchronous reset reaches a gated register only while its clock runs, so
+the enable of every clock gate whose group holds reset registers is ORed
+with that group's reset.
+
+Every enabled register group is clocked through ``dre_clock_gate``, an
+ICGx1 cell with its test enable on ``scan_en``. Synthesis maps every
+flip-flop to DFFHQN, and a flow stage swaps each one for SDFH and stitches
+8 chains of equal length by placement. SDFH has only an inverted output, so
+the chains invert. ``scan_out`` is tied low in the RTL and is driven by the
+chains after stitching.
+
+7 Floorplan
+===========
+
+The outline is a rectangle twice as wide as high, sized for 53% starting
+utilization. Utilization is counted on the floorplan database after the
+scan swap and the taps, before any placement buffer, as standard-cell area
+(taps included) plus macro area over the core area. The areas of the
+current netlist (run 4 of the run table) are given in the following table.
+
+=============================== ============
+Content                         Area (um2)
+=============================== ============
+Logic cells                     7,706.2
+10,395 SDFH flip-flops          3,789.0
+Tie cells                       36.6
+5,241 taps                      152.8
+14 regfiles and 2 weight banks  5,337.0
+Total                           17,021.6
+=============================== ============
+
+The total over 0.53 is 32,116 um2, so at 2:1 the core is 126.7 um high,
+rounded to 469 rows of 0.27 um, and 253.26 um wide (32,070 um2, 53.08%). The
+die adds a margin of 1.08 um at the top and bottom and 2.16 um at the sides,
+which keeps it at 2:1 (257.58 x 128.79 um, 33,174 um2). The outline follows
+the synthesized area, so ``core_rows`` in ``flow/floorplan.tcl`` is
+recomputed when the RTL changes until the RTL is frozen, and the floorplan
+check refuses a stale value.
+
+The placement follows the data flow from west to east. The 14 regfiles
+stand in one row against the north core edge in seven facing pairs:
+(``u_luma``, ``u_lbuf_l2_r0``), (``u_lbuf_l2_r1``, ``u_lbuf_l2_r2``) and so
+on to (``u_lbuf_l4_r3``, ``u_skip``). All signal pins of a regfile are on M4
+at its left edge, so the left macro of each pair is mirrored (MY) and both
+pin edges face a channel of 12 um between them. A pair is 28.72 um wide, so
+the row takes 201.0 um and leaves 26.1 um at each end. The luma write thus
+starts near the parser at the west edge, and the skip read ends near the
+residual unit at the east edge. The bus band south of the row carries the
+shared write bus and the three read buses of the window rows. Each read bus
+is an AND-OR chain that every layer's group of macros joins, so 832 read
+bits never converge on one point.
+
+The array fills the middle of the die. The two weight banks stand as a
+facing pair against the south core edge under its middle, with the
+broadcast register at the north mouth of their 12 um channel. The stream
+pins follow the data: ``s_axis_*`` on the west edge and ``m_axis_*`` on the
+east edge, each group in bit order. ``clk``, ``rst_n`` and the scan pins are
+on the south edge west of the weight banks. Two pools of spare cells lie by
+the parser and by the residual unit, each with 16 SDFH flip-flops whose D is
+tied low (stitched into the chains like any other flip-flop), two clock
+gates, and NAND, NOR, inverters and AO22 multiplexers with tied inputs.
+
+Global routing of the placed design has no overflow. M2 is 34% and M3 30%
+used, and the one hot spot is the bus band under the L2 to L4 buffers
+(run 4).
+
+8 Power grid
+============
+
+The grid has M1 and M2 rails under every row, vertical M5 straps and
+horizontal M6 straps at a pitch of 5.4 um, vertical M7 straps at 21.6 um,
+and M8 and M9 straps at 10.8 um for power alone. The block is fed from its
+M9 straps, as the SoC grid above it would feed it. The M5 straps cross each
+macro's M4 supply pins. Vias above M6 use the cut pitches that the DRC deck
+needs. Signal routing uses M2 to M7.
+
+The stated macro power is 1.5 mW a regfile and 2.0 mW a weight bank, 25 mW
+in all, and the cells are estimated at 40 to 60 mW. Static IR drop is
+limited to 2% of the supply on each rail (14 mV at 0.7 V). IR figures rest
+on the stated and estimated powers and are estimates.
+
+9 Timing budgets
+================
+
+The time left inside the block on each port path is the period less the
+external delay and the setup uncertainty, as given in the following table.
+
+========= ============== ============== ====================================
+Edge      External delay Inside budget  Structure
+========= ============== ============== ====================================
+West      425 ps         490 ps         Input slice registers take the
+                                        stream directly
+East      613 ps         302 ps         Outputs straight from skid buffer
+                                        registers at the edge
+South     472 ps         443 ps         Reset enters one register
+========= ============== ============== ====================================
+
+``m_axis_tready`` reaches only the skid buffer's registers and their clock
+gate enables, so nothing else in the block sees it within a cycle. The read
+of a macro (about 240 ps with the 10% derate) is followed by one register
+near the macro, and every macro input comes from a register. Placed timing
+at SS, with scan flip-flops, clock gates, OCV and uncertainty, must come
+within 5% of the period (47 ps) before routing starts.
+
+10 Sign-off
+===========
+
+The level is signed off by the ``signoff`` command with ``signoff/dre.toml``,
+which includes the locked limits of the specification. The macros are given
+to it with build-time copies of the kit's Liberty views that keep the timing
+tables and drop every power and leakage figure, so the stated macro power of
+1.5 mW a regfile and 2.0 mW a weight bank is the only macro power that
+counts. The throughput goal reads the testbench figure
+``bench_cycles_per_pixel``. Utilization, the SLVT share, scan chains, pin
+sides and skew at the port registers are measured by the project's own
+scripts.
+
+11 Late change
+==============
+
+After freeze the residual add clamps to a programmable white level, held in
+the reserved 10-bit field of the GEOMETRY header, instead of 1023. A field
+value of 0 selects 1023, so software that writes the field as 0 keeps the
+frozen behaviour. The white level is held with the other pending GEOMETRY
+fields and takes effect with them, after the last output row of the current
+stripe. The change is an ECO on the frozen routed database, with outline,
+pins and macro placement unchanged. Its register is built from spare SDFH
+flip-flops that are already on the scan chains and a spare clock gate, so
+the chain lengths stay as frozen.
+
+12 Size and status
+==================
+
+The first synthesis gave 81,957 cells at P = 6 and 75,989 at P = 5, so P is
+5, the width nearest the planned 50,000 cells (run record R01). The
+requantization unit is the main excess over the plan's 57,000 cells: its
+eight lanes each form a 25 x 16 product at one column a cycle, which the
+review already found larger than the first budget. After the lanes were
+pipelined (R02) the design has 79,629 cells with Booth encoding, and Booth
+encoding was then left out of synthesis. Every figure is under the locked
+ceiling of 100,000 cells.
+
+The RTL is not frozen yet. The outline of Section 7 is therefore still
+recomputed from each synthesis, and it becomes a goal on the die area at
+RTL freeze.

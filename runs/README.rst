@@ -1,0 +1,20 @@
+.. ============================================================================
+.. README.rst    Table of layout runs
+.. ============================================================================
+
+==========
+DRE runs
+==========
+
+Every layout run that decided something is listed in the following table,
+with its record. Slack is at SS with 5% OCV and 28 ps of setup uncertainty.
+A dash means that the run did not reach the stage that gives the figure.
+
+===== ========= ============ ========== ========== ====== ======== ===== =========== ======
+Run   RTL       Stage        WNS        TNS        Hold   Overflow DRC   Cell area   Record
+===== ========= ============ ========== ========== ====== ======== ===== =========== ======
+1     2c8343c   Placement    -243.6 ps  -221.7 ns  --     0        --    12,576 um2  r03
+2     99a6d07   Placement    -95.3 ps   -11.5 ns   --     0        --    12,533 um2  r03
+3     4fa153b   Placement    +11.2 ps   0          --     0        --    11,562 um2  r03
+4     4fa153b   Placement    +18.2 ps   0          --     0        --    11,532 um2  r03
+===== ========= ============ ========== ========== ====== ======== ===== =========== ======
