@@ -61,3 +61,32 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
               write the set about to become active     until it has taken effect and any swap is      right behind a frame-start GEOMETRY while
                                                        done                                           the previous stripe drains
 ==== ======== ======================================== ============================================== ==========================================
+
+2 Status
+========
+
+The state of each covering test at commit ``4fa153b`` is given in the
+following table. A test that has not run yet says so.
+
+==== ===================================================================
+ID   Result
+==== ===================================================================
+R1   ``test=stripes`` passes
+R2   ``test=reset`` and ``test=resets`` pass. Gate-level runs not made yet
+R3   Macro views built without power. Power and IR not run yet
+R4   Not built yet (late change)
+R5   ``test=workload`` passes
+R6   ``test=workload`` passes, and the RTL assertion never fires
+R7   Not built yet (late change)
+R8   Spare pools with SDFH on the chains are placed. ECO not built yet
+R9   Floorplan check passes at 53.08% (run 4)
+R10  Counted in run record R01. Requantization is 28,176 cells, over the
+     new budget too (Section 12 of the specification)
+R11  ``test=workload`` measures 34.53 cycles a pixel at P = 5, against
+     34.6 in the cycle table
+R12  ``test=workload`` passes, the two stripe heights agree within 1%
+S1   Every run passes with the X-returning regfile model, and the RTL
+     assertion never fires
+S2   ``test=stall`` passes
+S3   ``test=frames`` passes
+==== ===================================================================
