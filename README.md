@@ -47,6 +47,7 @@ RTL is not frozen.
 | `doc/interface.rst` | Ports, packets, registers and ordering rules, enough to verify from |
 | `doc/verification.rst` | Reference model, testbench runs and functional results |
 | `doc/design_review.rst` | Plan review findings and the tests that cover them |
+| `doc/integration.rst` | Hand-off views and integration notes |
 | `runs/` | Table of layout runs and a record of each run that decided something |
 
 ## Tools
