@@ -11,7 +11,7 @@ open_stage 1_synth.odb
 
 # Core 2:1 at 53% utilization after the scan swap and taps. The margin is
 # twice as wide at the sides as at top and bottom, so the die stays 2:1.
-set core_rows   469
+set core_rows   454
 set core_height [expr {$core_rows * 0.27}]
 set core_width  [expr {2 * $core_height}]
 set margin_y    1.08
