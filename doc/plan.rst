@@ -189,26 +189,28 @@ The outline is a rectangle twice as wide as high, sized for 53% starting
 utilization. Utilization is counted on the floorplan database after the
 scan swap and the taps, before any placement buffer, as standard-cell area
 (taps included) plus macro area over the core area. The areas of the
-current netlist (run 4 of the run table) are given in the following table.
+current netlist, synthesized without Booth encoding, are given in the
+following table.
 
 =============================== ============
 Content                         Area (um2)
 =============================== ============
-Logic cells                     7,706.2
+59,108 logic cells              6,633.5
 10,395 SDFH flip-flops          3,789.0
-Tie cells                       36.6
-5,241 taps                      152.8
+837 tie cells                   36.6
+4,890 taps                      142.6
 14 regfiles and 2 weight banks  5,337.0
-Total                           17,021.6
+Total                           15,938.7
 =============================== ============
 
-The total over 0.53 is 32,116 um2, so at 2:1 the core is 126.7 um high,
-rounded to 469 rows of 0.27 um, and 253.26 um wide (32,070 um2, 53.08%). The
+The total over 0.53 is 30,073 um2, so at 2:1 the core is 122.6 um high,
+rounded to 454 rows of 0.27 um, and 245.16 um wide (30,052 um2, 53.04%). The
 die adds a margin of 1.08 um at the top and bottom and 2.16 um at the sides,
-which keeps it at 2:1 (257.58 x 128.79 um, 33,174 um2). The outline follows
+which keeps it at 2:1 (249.48 x 124.74 um, 31,120 um2). The outline follows
 the synthesized area, so ``core_rows`` in ``flow/floorplan.tcl`` is
 recomputed when the RTL changes until the RTL is frozen, and the floorplan
-check refuses a stale value.
+check refuses a stale value. Run 4 of the run table was placed in an
+earlier outline of 469 rows for the netlist with Booth encoding.
 
 The placement follows the data flow from west to east. The 14 regfiles
 stand in one row against the north core edge in seven facing pairs:
@@ -216,7 +218,7 @@ stand in one row against the north core edge in seven facing pairs:
 on to (``u_lbuf_l4_r3``, ``u_skip``). All signal pins of a regfile are on M4
 at its left edge, so the left macro of each pair is mirrored (MY) and both
 pin edges face a channel of 12 um between them. A pair is 28.72 um wide, so
-the row takes 201.0 um and leaves 26.1 um at each end. The luma write thus
+the row takes 201.0 um and leaves 22.1 um at each end. The luma write thus
 starts near the parser at the west edge, and the skip read ends near the
 residual unit at the east edge. The bus band south of the row carries the
 shared write bus and the three read buses of the window rows. Each read bus
@@ -309,9 +311,9 @@ The first synthesis gave 81,957 cells at P = 6 and 75,989 at P = 5, so P is
 requantization unit is the main excess over the plan's 57,000 cells: its
 eight lanes each form a 25 x 16 product at one column a cycle, which the
 review already found larger than the first budget. After the lanes were
-pipelined (R02) the design has 79,629 cells with Booth encoding, and Booth
-encoding was then left out of synthesis. Every figure is under the locked
-ceiling of 100,000 cells.
+pipelined (R02) the design has 79,629 cells with Booth encoding, and
+69,524 cells without it, which is the synthesis in use. Every figure is
+under the locked ceiling of 100,000 cells.
 
 The RTL is not frozen yet. The outline of Section 7 is therefore still
 recomputed from each synthesis, and it becomes a goal on the die area at

@@ -9,12 +9,16 @@ DRE runs
 Every layout run that decided something is listed in the following table,
 with its record. Slack is at SS with 5% OCV and 28 ps of setup uncertainty.
 A dash means that the run did not reach the stage that gives the figure.
+The RTL column gives the commit of the RTL. Run 5 is ``make ci`` on a clean
+clone of commit ``7d5d658`` with four threads, without Booth encoding and in
+the 454-row outline.
 
-===== ========= ============ ========== ========== ====== ======== ===== =========== ======
-Run   RTL       Stage        WNS        TNS        Hold   Overflow DRC   Cell area   Record
-===== ========= ============ ========== ========== ====== ======== ===== =========== ======
-1     2c8343c   Placement    -243.6 ps  -221.7 ns  --     0        --    12,576 um2  r03
-2     99a6d07   Placement    -95.3 ps   -11.5 ns   --     0        --    12,533 um2  r03
-3     4fa153b   Placement    +11.2 ps   0          --     0        --    11,562 um2  r03
-4     4fa153b   Placement    +18.2 ps   0          --     0        --    11,532 um2  r03
-===== ========= ============ ========== ========== ====== ======== ===== =========== ======
+===== ========= ============ ========== ========== ======== ======== ===== =========== ======
+Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell area   Record
+===== ========= ============ ========== ========== ======== ======== ===== =========== ======
+1     2c8343c   Placement    -243.6 ps  -221.7 ns  --       0        --    12,576 um2  r03
+2     99a6d07   Placement    -95.3 ps   -11.5 ns   --       0        --    12,533 um2  r03
+3     4fa153b   Placement    +11.2 ps   0          --       0        --    11,562 um2  r03
+4     4fa153b   Placement    +18.2 ps   0          --       0        --    11,532 um2  r03
+5     4fa153b   Global route -42.3 ps   -0.14 ns   -4.0 ps  0        --    --          r04
+===== ========= ============ ========== ========== ======== ======== ===== =========== ======

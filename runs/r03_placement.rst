@@ -59,3 +59,10 @@ the synthesized netlist, so the following runs start from about 10,000
 fewer cells. The worst path of run 4 crosses the die from the
 requantization unit to the parser, and the clock tree has not been built,
 so the hold check at FF has not been made.
+
+Run 5 is ``make ci`` on a clean clone of commit ``7d5d658``, synthesized
+without Booth encoding (69,524 cells) and placed in the recomputed outline
+of 454 rows. Its placed worst slack is +24.4 ps with no negative TNS, the
+floorplan check passes at 53.04%, the SLVT share is 27.76% of 69,635 placed
+cells, and ``signoff run --early`` passes its five checks. Global routing
+was not run in that run.

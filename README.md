@@ -20,14 +20,14 @@ lock,design,bench,coverage,mutants` at commit `4fa153b`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +18.2 ps placed, ideal clock | run 4 |
+| Clock, setup at SS with OCV | 943 ps | +24.4 ps placed, ideal clock | run 5 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree yet) | |
 | Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | `test=workload` |
 | Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | R01 |
-| Size | about 50,000 cells, ceiling 100,000 | 79,629 synthesized, 83,780 placed | R02, run 4 |
-| Starting utilization | 53% | 53.08% | run 4 |
-| Outline | 2:1 rectangle | die 257.58 x 128.79 um | run 4 |
-| SLVT share | at most 32% | 23.5% placed | run 4 |
+| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized, 69,635 placed | run 5 |
+| Starting utilization | 53% | 53.04% | run 5 |
+| Outline | 2:1 rectangle | die 249.48 x 124.74 um | run 5 |
+| SLVT share | at most 32% | 27.76% placed | run 5 |
 | Global route overflow | none | 0 | run 4 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | grid as planned, routing not run | |
 | Static IR drop | 2% a rail | not run | |
