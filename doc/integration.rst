@@ -21,7 +21,10 @@ only where the power grid allows.
 ================
 
 ``make handoff`` builds the views below from the routed database. None of
-them is committed.
+them is committed. The routed database and therefore these views do not
+exist yet: the clock tree and global route stages have run on a trial
+placement (run record R04), and detailed routing, finishing and the
+hand-off stage have not completed a run.
 
 ================ ============================================================
 View             Content

@@ -20,5 +20,6 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 2     99a6d07   Placement    -95.3 ps   -11.5 ns   --       0        --    12,533 um2  r03
 3     4fa153b   Placement    +11.2 ps   0          --       0        --    11,562 um2  r03
 4     4fa153b   Placement    +18.2 ps   0          --       0        --    11,532 um2  r03
-5     4fa153b   Global route -42.3 ps   -0.14 ns   -4.0 ps  0        --    --          r04
+5     4fa153b   Placement    +24.4 ps   0          --       --       --    10,541 um2  r03
+6     4fa153b   Global route -42.3 ps   -0.14 ns   -4.0 ps  0        --    --          r04
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

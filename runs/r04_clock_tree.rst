@@ -10,7 +10,7 @@ The clock tree, post-tree repair and global route stages (``flow/cts.tcl``
 and ``flow/global_route.tcl`` with ``flow/backend_setup.tcl``) were first
 run on the placed database of placement run 3 (476 rows, placed WNS
 +11.2 ps at SS, 84,267 cells, synthesis with Booth multipliers), outside the
-make flow. This is run 5 of the table. The SRAM clock pins were taken off
+make flow. This is run 6 of the table. The SRAM clock pins were taken off
 ``clk`` before the tree and each macro was tapped from the register tree
 after it, on the net nearest the macro whose driver arrives closest to
 100 ps ahead of the register mean.

@@ -1,0 +1,110 @@
+# ==============================================================================
+# backend.mk    DRE build from clock tree to hand-off views
+# ==============================================================================
+
+# Included after flow.mk, whose content_stamp, paths and tools it uses
+
+DRE_FINAL   = $(DRE_BUILD)/final
+DRE_HANDOFF = $(DRE_BUILD)/handoff
+KLAYOUT    ?= klayout
+PYTHON_EXE ?= python3
+
+.PHONY: cts global-route route final gds handoff
+
+# The routing stages share the two-corner setup instead of setup.tcl
+BACKEND_COMMON = $(DRE_ROOT)/flow/backend_setup.tcl \
+                 $(DRE_ROOT)/constraints/dre_flow.sdc \
+                 $(DRE_ROOT)/constraints/dre_func.sdc
+
+# $(1) stage script, $(2) stamp before, $(3) database written, $(4) database read
+define backend_stage
+$(DRE_STAMPS)/$(1).hash: $(DRE_STAMPS)/$(2).hash FORCE
+	$$(call content_stamp,$$@,$(DRE_ROOT)/flow/$(1).tcl $(BACKEND_COMMON) $(DRE_STAMPS)/$(2).hash)
+
+$(DRE_BUILD)/$(3): $(DRE_STAMPS)/$(1).hash | $(DRE_BUILD)/$(4)
+	@mkdir -p $(DRE_LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/$(1).tcl \
+	    > $(DRE_LOGS)/$(1).log 2>&1 || (tail -20 $(DRE_LOGS)/$(1).log; exit 1)
+endef
+
+# ==============================================================================
+# Clock tree and routing
+# ==============================================================================
+
+$(eval $(call backend_stage,cts,detail_place,4_1_cts.odb,3_4_place.odb))
+$(eval $(call backend_stage,global_route,cts,5_1_grt.odb,4_1_cts.odb))
+$(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb))
+$(eval $(call backend_stage,final,detail_route,final/dre.odb,5_2_route.odb))
+
+cts: $(DRE_BUILD)/4_1_cts.odb
+global-route: $(DRE_BUILD)/5_1_grt.odb
+route: $(DRE_BUILD)/5_2_route.odb
+final: $(DRE_FINAL)/dre.odb
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written beside the DEF. The fake macros have no layout of their own.
+STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+STREAM_GDS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(DRE_FINAL)/dre.gds: $(DRE_FINAL)/dre.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(DRE_FINAL)/klayout.lyt \
+	    --lef-files $(STREAM_LEFS) \
+	    --reference-dir $(DRE_FINAL)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=dre \
+	    -rd in_def=$(DRE_FINAL)/dre.def \
+	    -rd in_files="$(STREAM_GDS)" \
+	    -rd seal_file= \
+	    -rd out_file=$@.new \
+	    -rd tech_file=$(DRE_FINAL)/klayout.lyt \
+	    -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(DRE_LOGS)/gds.log 2>&1 || (tail -20 $(DRE_LOGS)/gds.log; exit 1)
+	mv $@.new $@
+
+gds: $(DRE_FINAL)/dre.gds
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output
+HANDOFF_CORNERS = ss ff
+
+$(DRE_HANDOFF)/dre_%.lib: $(DRE_FINAL)/dre.odb $(DRE_ROOT)/flow/handoff.tcl
+	@mkdir -p $(DRE_HANDOFF) $(DRE_LOGS)
+	DRE_CORNERS=$* $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff.tcl \
+	    > $(DRE_LOGS)/handoff_$*.log 2>&1 || (tail -20 $(DRE_LOGS)/handoff_$*.log; exit 1)
+
+$(DRE_HANDOFF)/dre.lef: $(DRE_HANDOFF)/dre_ss.lib
+
+handoff: $(DRE_FINAL)/dre.gds $(foreach corner,$(HANDOFF_CORNERS),$(DRE_HANDOFF)/dre_$(corner).lib)
+	cp $(DRE_FINAL)/dre.gds $(DRE_FINAL)/dre.v $(DRE_FINAL)/dre.spef $(DRE_HANDOFF)/
+	cp $(DRE_ROOT)/constraints/dre_func.sdc $(DRE_ROOT)/constraints/dre_shift.sdc $(DRE_HANDOFF)/
+	ls -l $(DRE_HANDOFF)
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The whole sign-off run, then the project's own checks on the final views.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT = $(DRE_ROOT)/build/signoff/full
+CHECKS      = $(MAKE) -f $(DRE_ROOT)/scripts/checks.mk DRE_ROOT=$(DRE_ROOT) DRE_BUILD=$(DRE_BUILD)
+
+signoff: handoff
+	@status=0; \
+	signoff run $(DRE_ROOT)/signoff/dre.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(CHECKS) xcheck XCHECK_NETLIST=$(DRE_FINAL)/dre.v || status=1; \
+	$(CHECKS) scan-shift SCAN_NETLIST=$(DRE_FINAL)/dre.v || status=1; \
+	$(CHECKS) vt-share VT_SHARE_INPUT=$(DRE_FINAL)/dre.odb || status=1; \
+	$(CHECKS) port-clock PORT_CLOCK_DB=$(DRE_FINAL)/dre.odb PORT_CLOCK_SPEF=$(DRE_FINAL)/dre.spef || status=1; \
+	exit $$status

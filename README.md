@@ -21,7 +21,7 @@ lock,design,bench,coverage,mutants` at commit `4fa153b`.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS with OCV | 943 ps | +24.4 ps placed, ideal clock | run 5 |
-| Hold at SS and FF | 0 ps | not measured (no clock tree yet) | |
+| Hold at SS and FF | 0 ps | -4.0 ps at FF after global route, trial placement | run 6 |
 | Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | `test=workload` |
 | Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | R01 |
 | Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized, 69,635 placed | run 5 |
@@ -36,8 +36,10 @@ lock,design,bench,coverage,mutants` at commit `4fa153b`.
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants |
 
-The design has been placed but not yet routed, so it is not signed off. The
-RTL is not frozen.
+The design has been placed, and a trial placement has had its clock tree and
+global route (run 6: -42.3 ps at SS on two paths from `m_axis_tready`, no
+overflow). It has not been routed in detail, so it is not signed off, and no
+whole sign-off run has been made. The RTL is not frozen.
 
 ## Documents
 
