@@ -176,7 +176,12 @@ the enable of every clock gate whose group holds reset registers is ORed
 with that group's reset.
 
 Every enabled register group is clocked through ``dre_clock_gate``, an
-ICGx1 cell with its test enable on ``scan_en``. Synthesis maps every
+ICGx1 cell with its test enable on ``scan_en``. No clock gate enable
+depends on an input port: a gate's clock pin is a tree level ahead of the
+registers behind it, so a port path into its enable would have less than
+the port budget. The skid buffers at both edges open their data gates on
+their own registered state, and the ports reach only the D inputs of
+registers on the balanced tree. Synthesis maps every
 flip-flop to DFFHQN, and a flow stage swaps each one for SDFH and stitches
 8 chains of equal length by placement. SDFH has only an inverted output, so
 the chains invert. ``scan_out`` is tied low in the RTL and is driven by the

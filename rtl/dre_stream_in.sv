@@ -32,19 +32,26 @@ module dre_stream_in (
   logic        skid_valid;
   logic [64:0] skid;
   logic        accept;
-  logic        head_fill;
   logic        skid_fill;
   logic        head_valid_next;
   logic        skid_valid_next;
   logic        head_clk;
   logic        skid_clk;
+  logic        head_gate_on;
+  logic        skid_gate_on;
   logic        expect_header;
   logic        geometry_hold;
   logic        geometry_hold_next;
 
   assign accept    = s_axis_tvalid & ready;
-  assign head_fill = (~head_valid | beat_take) & (skid_valid | accept);
   assign skid_fill = accept & head_valid & ~beat_take;
+
+  // The data gates open on the registered ready in place of accept, so that
+  // no clock gate enable depends on s_axis_tvalid: a gate's clock pin is
+  // ahead of the registers it feeds. A load without a beat only writes a
+  // register whose valid flag is clear in the next cycle.
+  assign head_gate_on = (~head_valid | beat_take) & (skid_valid | ready);
+  assign skid_gate_on = ready & head_valid & ~beat_take;
 
   always_comb begin
     head_valid_next = head_valid;
@@ -91,7 +98,7 @@ module dre_stream_in (
 
   dre_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_fill),
+    .enable    (head_gate_on),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
@@ -100,7 +107,7 @@ module dre_stream_in (
 
   dre_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_fill),
+    .enable    (skid_gate_on),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );

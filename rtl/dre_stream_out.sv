@@ -28,8 +28,10 @@ module dre_stream_out (
 
   always_ff @(posedge clk) reset <= reset_in;
 
-  // m_axis_tready reaches only the enables of these registers. The queue
-  // sees beat_ready, which is the skid register's own state.
+  // m_axis_tready reaches only the D inputs of registers clocked like the
+  // rest of the tree: no clock gate enable depends on a port, since a gate's
+  // clock pin is ahead of the registers it feeds. The queue sees beat_ready,
+  // which is the skid register's own state.
   logic        out_valid;
   logic [59:0] out_data;
   logic        out_last;
@@ -44,12 +46,19 @@ module dre_stream_out (
   logic        skid_fill;
   logic        out_clk;
   logic        skid_clk;
+  logic        out_gate_on;
 
   assign beat_ready = ~skid_valid;
   assign beat_take  = beat_valid & ~skid_valid;
   assign out_load   = ~out_valid | m_axis_tready;
   assign out_fill   = out_load & (skid_valid | beat_take);
   assign skid_fill  = beat_take & ~out_load;
+
+  // The output data gate opens whenever a beat could be loaded; the load
+  // itself waits for out_load. The skid data register may take every
+  // accepted beat, since its content counts only while skid_valid is set,
+  // and a beat is accepted only while skid_valid is clear.
+  assign out_gate_on = skid_valid | beat_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,16 +84,20 @@ module dre_stream_out (
 
   dre_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_fill),
+    .enable    (out_gate_on),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
-  always_ff @(posedge out_clk) out_data <= skid_valid ? skid_data : beat_data;
+  always_ff @(posedge out_clk) begin
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : beat_data;
+    end
+  end
 
   dre_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_fill),
+    .enable    (beat_take),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
