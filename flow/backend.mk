@@ -9,7 +9,7 @@ DRE_HANDOFF = $(DRE_BUILD)/handoff
 KLAYOUT    ?= klayout
 PYTHON_EXE ?= python3
 
-.PHONY: cts global-route route final gds handoff
+.PHONY: cts global-route route eco final gds handoff
 
 # The routing stages share the two-corner setup instead of setup.tcl
 BACKEND_COMMON = $(DRE_ROOT)/flow/backend_setup.tcl \
@@ -34,11 +34,14 @@ endef
 $(eval $(call backend_stage,cts,detail_place,4_1_cts.odb,3_4_place.odb))
 $(eval $(call backend_stage,global_route,cts,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb))
-$(eval $(call backend_stage,final,detail_route,final/dre.odb,5_2_route.odb))
+$(eval $(call backend_stage,eco_repair,detail_route,5_3_eco_repair.odb,5_2_route.odb))
+$(eval $(call backend_stage,eco_route,eco_repair,5_3_eco.odb,5_3_eco_repair.odb))
+$(eval $(call backend_stage,final,eco_route,final/dre.odb,5_3_eco.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb
 global-route: $(DRE_BUILD)/5_1_grt.odb
 route: $(DRE_BUILD)/5_2_route.odb
+eco: $(DRE_BUILD)/5_3_eco.odb
 final: $(DRE_FINAL)/dre.odb
 
 # ==============================================================================
@@ -63,11 +66,11 @@ $(DRE_FINAL)/dre.gds: $(DRE_FINAL)/dre.odb
 	    -rd in_def=$(DRE_FINAL)/dre.def \
 	    -rd in_files="$(STREAM_GDS)" \
 	    -rd seal_file= \
-	    -rd out_file=$@.new \
+	    -rd out_file=$(DRE_FINAL)/dre.new.gds \
 	    -rd tech_file=$(DRE_FINAL)/klayout.lyt \
 	    -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(DRE_LOGS)/gds.log 2>&1 || (tail -20 $(DRE_LOGS)/gds.log; exit 1)
-	mv $@.new $@
+	mv $(DRE_FINAL)/dre.new.gds $@
 
 gds: $(DRE_FINAL)/dre.gds
 

@@ -37,7 +37,6 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -109,6 +108,144 @@ dict for {macro iterms} $macros {
 utl::info FLW 32 [format "register mean arrival %.0f ps, macro target %.0f ps" $register_mean $target]
 
 estimate_parasitics -placement
+
+# ==============================================================================
+# Port registers on the register mean
+# ==============================================================================
+
+# The tree builder balances the gated branches against the free ones
+# coarsely, and put the east-edge registers 98 ps after the register mean,
+# where the m_axis_tready paths can't meet setup at SS and hold at FF at
+# once. Each register on a port path (or the clock gate ahead of it) is hung
+# on a free tree net with a sink nearby, directly or through one new buffer,
+# whichever brings it nearest the mean at both corners.
+set port_pins {}
+foreach port [get_ports {s_axis_* m_axis_* rst_n}] {
+    if {[get_property $port direction] eq "input"} {
+        lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat]
+    } else {
+        lappend port_pins {*}[get_fanin -to $port -startpoints_only -flat]
+    }
+}
+
+proc clock_times {pin} {
+    sta::worst_slack_cmd max
+    return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+set free_nets {}
+foreach entry $tree_nets {
+    if {[lindex $entry 1] ne {}} {
+        dict set free_nets [[lindex $entry 0] getName] [lindex $entry 1]
+    }
+}
+set means {}
+foreach corner $corners {
+    dict set means $corner [expr {[mean_clock_arrival clk $corner] * 1e-12}]
+}
+
+# The pin to move for each register: its own clock pin on the free tree, or
+# the clock pin of the gate ahead of it
+set units {}
+foreach pin $port_pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set unit [$inst findITerm CLK]
+    if {$unit eq "NULL"} continue
+    set net [$unit getNet]
+    while {![dict exists $free_nets [$net getName]] && $net ne $clock_net} {
+        set source [[$net getFirstOutput] getInst]
+        set unit [$source findITerm [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]]
+        set net [$unit getNet]
+    }
+    dict set units $unit [$inst getName]
+}
+
+# A new buffer adds about this much at each corner, from the tree's own
+# lightly loaded BUFx4 stages
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_delay  {ss 22e-12 ff 12e-12}
+set reach         [expr {30 * $dbu}]
+
+set moved 0
+dict for {unit register} $units {
+    set reg_time  [clock_times [get_pins $register/CLK]]
+    set unit_time [clock_times [iterm_pin $unit]]
+    set offset 0.0
+    foreach corner $corners {
+        set offset [expr {max($offset, abs([dict get $reg_time $corner] - [dict get $means $corner]))}]
+    }
+    if {$offset < 20e-12} continue
+
+    lassign [[$unit getInst] getLocation] ux uy
+    set best [list $offset [$unit getNet] 0]
+    dict for {name driver} $free_nets {
+        set net [$block findNet $name]
+        set nearest {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || $iterm eq $unit} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $ux) + abs($y - $uy)}]
+            if {$distance <= $reach && ($nearest eq {} || $distance < [lindex $nearest 0])} {
+                set nearest [list $distance $iterm]
+            }
+        }
+        if {$nearest eq {}} continue
+
+        # The arrival at the nearest sink counts the net's own wire
+        set net_time [clock_times [iterm_pin [lindex $nearest 1]]]
+        foreach buffered {0 1} {
+            set miss 0.0
+            foreach corner $corners {
+                set down [expr {[dict get $reg_time $corner] - [dict get $unit_time $corner]}]
+                set added [expr {$buffered ? [dict get $buffer_delay $corner] : 0.0}]
+                set arrival [expr {[dict get $net_time $corner] + $added + $down}]
+                set miss [expr {max($miss, abs($arrival - [dict get $means $corner]))}]
+            }
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $net $buffered]
+            }
+        }
+    }
+    lassign $best miss net buffered
+    if {$net eq [$unit getNet] && !$buffered} continue
+
+    $unit disconnect
+    if {$buffered} {
+        set name  port_clkbuf_$moved
+        set inst  [odb::dbInst_create $block $buffer_master $name]
+        set local [odb::dbNet_create $block ${name}_net]
+        $local setSigType CLOCK
+        $inst setLocation $ux $uy
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $local
+        [$inst findITerm VDD] connect [$block findNet VDD]
+        [$inst findITerm VSS] connect [$block findNet VSS]
+        set net $local
+    }
+    $unit connect $net
+    incr moved
+    utl::info FLW 34 [format "%s (%s) %.0f ps off the mean, %.0f ps predicted on %s%s" \
+        [[$unit getInst] getName] $register [expr {$offset * 1e12}] [expr {$miss * 1e12}] \
+        [$net getName] [expr {$buffered ? " through a new buffer" : ""}]]
+}
+utl::info FLW 35 "$moved of [dict size $units] port register clock pins moved"
+
+estimate_parasitics -placement
+dict for {unit register} $units {
+    set reg_time [clock_times [get_pins $register/CLK]]
+    set offsets {}
+    foreach corner $corners {
+        lappend offsets $corner [format %.0f [expr {([dict get $reg_time $corner] - [dict get $means $corner]) * 1e12}]]
+    }
+    utl::info FLW 36 "$register offset from the mean (ps): $offsets"
+}
 report_clock_skew -setup > $reports/cts_skew.rpt
 report_corners "tree built"
 
@@ -116,15 +253,30 @@ report_corners "tree built"
 # Setup and hold repair
 # ==============================================================================
 
-# The HB delay cells are freed for hold alone. The fractional-drive rule
-# keeps them out of every other repair.
+# The two smaller HB delay cells are freed for hold alone. The fractional-drive
+# rule keeps them out of every other repair. HB4 stays out: one on the output
+# of a requantization register, shared by a setup-critical branch, cost that
+# branch 167 ps at SS in the first trial, and the smaller cells fix the same
+# hold misses in finer steps.
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 25
+    set_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 100
 report_corners "setup repaired"
 
-unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 25
-set_dont_use [get_lib_cells */HB*xp67*]
+repair_hold 15
 report_corners "hold repaired"
+
+# Legalizing the hold buffers moves cells; a second round repairs what that
+# cost, keeping the hold buffers in place
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_hold 10
+report_corners "second round"
 
 # ==============================================================================
 # Legalization

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
-open_stage 5_2_route.odb 1
+open_stage 5_3_eco.odb 1
 
 set block   [ord::get_db_block]
 set reports $build/reports
@@ -14,14 +14,31 @@ file mkdir $reports $final
 # Fill and supplies
 # ==============================================================================
 
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer fills a gap only with cells of its neighbours' threshold
+# implant, so each flavour gets its own fill list
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 
+# global_connect skips dont_touch instances, and the spares are dont_touch
+set untouchable {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend untouchable $inst
+        $inst setDoNotTouch 0
+    }
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+foreach inst $untouchable {
+    $inst setDoNotTouch 1
+}
 
 # ==============================================================================
 # Final views

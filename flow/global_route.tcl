@@ -28,11 +28,12 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
     if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 5 -repair_tns 100
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
     }
-    unset_dont_use [get_lib_cells */HB*xp67*]
+    # The smaller HB delay cells only, as in the tree stage
+    unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
     repair_timing -hold -hold_margin 10 -max_buffer_percent 25
-    set_dont_use [get_lib_cells */HB*xp67*]
+    set_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
