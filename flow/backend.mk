@@ -34,9 +34,13 @@ endef
 $(eval $(call backend_stage,cts,detail_place,4_1_cts.odb,3_4_place.odb))
 $(eval $(call backend_stage,global_route,cts,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb))
+$(eval $(call backend_stage,final,detail_route,final/dre.odb,5_2_route.odb))
+
+# Timing repair on the routed database, kept out of the main line: after the
+# fresh global route that the repair needs, the detailed router took up every
+# net again (1.67 million violations in its first pass, run 9)
 $(eval $(call backend_stage,eco_repair,detail_route,5_3_eco_repair.odb,5_2_route.odb))
 $(eval $(call backend_stage,eco_route,eco_repair,5_3_eco.odb,5_3_eco_repair.odb))
-$(eval $(call backend_stage,final,eco_route,final/dre.odb,5_3_eco.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb
 global-route: $(DRE_BUILD)/5_1_grt.odb

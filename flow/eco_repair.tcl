@@ -39,14 +39,14 @@ proc net_pins {} {
     return $pins
 }
 
+set before [net_pins]
+
 # The global router must hold a route for every net and be in incremental
-# mode before any cell changes. Loaded from the routed database it holds
+# mode before the timing repair. Loaded from the routed database it holds
 # partial routes, and the repair stopped on them (RSZ-0074) or crashed in its
 # callbacks (GlobalRouter::addDirtyNet).
-set before [net_pins]
 global_route -congestion_iterations 30
 global_route -start_incremental
-estimate_parasitics -global_routing
 
 # Every scan port gets a buffer of its own. The chains were stitched to the
 # ports after the placement buffers went in, so the first and last flip-flops
@@ -90,6 +90,13 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     incr buffered
 }
 utl::info FLW 42 "$buffered scan ports buffered"
+detailed_placement
+
+# The new nets are routed globally too, so that every net has a route
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
+
 
 
 # The extracted parasitics are read over the estimates, so that only the
