@@ -65,21 +65,28 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 2 Status
 ========
 
-The state of each covering test at commit ``4fa153b`` is given in the
-following table. A test that has not run yet says so.
+The state of each covering test is given in the following table. The
+function results are from commit ``b8aa56c``, and the layout results from
+the whole sign-off run of run 9 (``runs/signoff.csv``). A test that has not
+run yet says so.
 
 ==== ===================================================================
 ID   Result
 ==== ===================================================================
 R1   ``test=stripes`` passes
-R2   ``test=reset`` and ``test=resets`` pass. Gate-level runs not made yet
-R3   Macro views built without power. Power and IR not run yet
+R2   ``test=reset`` and ``test=resets`` pass, and sign-off gatesim passes
+     every run on the synthesized and final netlists from three random
+     starts and from all ones (22 of 22)
+R3   Sign-off power reads 50.2 mW with the stated macro power, and static
+     IR drop passes on both rails (run 9)
 R4   Not built yet (late change)
 R5   ``test=workload`` passes
 R6   ``test=workload`` passes, and the RTL assertion never fires
 R7   Not built yet (late change)
-R8   Spare pools with SDFH on the chains are placed. ECO not built yet
-R9   Floorplan check passes at 53.08% (run 4)
+R8   Spare pools with SDFH are on the chains, and the scan shift
+     simulation of the final netlist passes through all 8 chains (run 9).
+     ECO not built yet
+R9   Floorplan check passes at 53.07% on the frozen netlist
 R10  Counted in run record R01. Requantization is 28,176 cells, over the
      new budget too (Section 12 of the specification)
 R11  ``test=workload`` measures 34.53 cycles a pixel at P = 5, against

@@ -217,6 +217,22 @@ recomputed when the RTL changes until the RTL is frozen, and the floorplan
 check refuses a stale value. Run 4 of the run table was placed in an
 earlier outline of 469 rows for the netlist with Booth encoding.
 
+The RTL is frozen at commit ``b8aa56c``, whose netlist has 69,540 cells.
+Its floorplan database holds 15,947.1 um2 of cells, taps and macros, which
+is 53.07% of the 454-row core, so the outline is fixed as given in the
+following table.
+
+=================== ====================== ==========
+Outline             Width x height (um)    Area (um2)
+=================== ====================== ==========
+Core                245.16 x 122.58        30,051.7
+Die                 249.48 x 124.74        31,120.1
+=================== ====================== ==========
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and leaves the outline, the pins and the macro placement as
+they are.
+
 The placement follows the data flow from west to east. The 14 regfiles
 stand in one row against the north core edge in seven facing pairs:
 (``u_luma``, ``u_lbuf_l2_r0``), (``u_lbuf_l2_r1``, ``u_lbuf_l2_r2``) and so

@@ -76,8 +76,9 @@ Run                 Content
 =========
 
 The results of ``signoff run signoff/dre.toml --only
-lock,design,bench,coverage,mutants`` at commit ``4fa153b`` (P = 5) are given
-in the following table.
+lock,design,bench,coverage,mutants`` at commit ``b8aa56c`` (P = 5, the
+frozen RTL) are given in the following table. The same figures came out of
+the whole sign-off run of run 9.
 
 =============== ==============================================================
 Check           Result
@@ -105,5 +106,27 @@ No.   Mutant                                       Why no output changes
 111   Pass end decoded outside the drain state     Its conditions are true only in that state
 ===== ============================================ =============================================
 
-The gate-level simulation of the synthesized and final netlists is part of
-the whole sign-off run and is not repeated here.
+The netlist checks of the whole sign-off run of run 9 and the project's
+own scripts on its final netlist are given in the following table.
+
+=============================== ==============================================
+Check                           Result (run 9)
+=============================== ==============================================
+gatesim                         22 of 22 runs pass on the synthesized and
+                                final netlists, from three random starts
+                                and from all ones
+equiv                           Final netlist equal to the synthesized one
+                                with ``scan_en`` low
+rtl                             Failed in the whole run: 1,775 of 10,606
+                                registers unmatched, all behind 172
+                                registers that synthesis merged or
+                                renamed. With those listed under
+                                ``[[retimed]]`` it passes in a run of its
+                                own, where 1,367 of 33,966 points rest on
+                                random cycles
+Scan shift (own)                8 chains of 1,303 or 1,304 flip-flops traced
+                                and shifted, pass
+Four-state reset (own, Icarus)  No control output unknown after reset on the
+                                final netlist, pass
+=============================== ==============================================
+

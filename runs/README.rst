@@ -11,7 +11,9 @@ with its record. Slack is at SS with 5% OCV and 28 ps of setup uncertainty.
 A dash means that the run did not reach the stage that gives the figure.
 The RTL column gives the commit of the RTL. Run 5 is ``make ci`` on a clean
 clone of commit ``7d5d658`` with four threads, without Booth encoding and in
-the 454-row outline.
+the 454-row outline. Runs 7 to 9 were routed; their slack is the flow's own
+extraction, and run 9 was signed off whole (``signoff.csv``), where setup
+read +4.1 ps and hold at FF -20.4 ps. Run 9's cell area is sign-off's.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
 Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell area   Record
@@ -22,4 +24,8 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 4     4fa153b   Placement    +18.2 ps   0          --       0        --    11,532 um2  r03
 5     4fa153b   Placement    +24.4 ps   0          --       --       --    10,541 um2  r03
 6     4fa153b   Global route -42.3 ps   -0.14 ns   -4.0 ps  0        --    --          r04
+7     4fa153b   GDS          -9.0 ps    -0.06 ns   +2.4 ps  0        0     --          r05
+8     b8aa56c   Routed       -9.8 ps    -0.04 ns   -20.3 ps 0        0     --          r05
+9     b8aa56c   GDS          -10.1 ps   -0.13 ns   -20.4 ps 0        0     11,351 um2  r05
+10    b8aa56c   Global route -71.8 ps   -1.60 ns   -13.1 ps 0        --    --          r05
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

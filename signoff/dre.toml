@@ -59,3 +59,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into 8 chains after synthesis"
+
+# ==============================================================================
+# Registers that synthesis merged or renamed
+# ==============================================================================
+
+[[retimed]]
+registers = ["reset_unit*", "fetch_slot*", "u_sequencer.fetch_next_slot*",
+             "u_mac_array.activation*", "u_mac_array.first_4*", "u_mac_array.first_5*",
+             "u_mac_array.g_column*.u_accumulator_gate.enable", "u_mac_array.g_column*.u_product_gate.enable",
+             "u_mac_array.g_operand*", "u_window.g_row_select*", "u_requant.g_stage_2*.sum*40*"]
+reason   = "synthesis merges registers that always hold equal values (the per-unit reset copies, the array's per-column gate enables, first-tap flags and operand copies, the window's row selects, the sign extension of each requantization sum) and names the sequencer's fetch_slot register after its module, where the elaborated RTL names it after the top-level net"

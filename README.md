@@ -9,37 +9,65 @@ restored luma leaves six pixels a beat on another. The block is hardened
 flat in ASAP7 at 1.06 GHz (943 ps), with an 8 x 5 INT8 multiply-accumulate
 array and 16 SRAM macros.
 
-![Placed DRE](doc/img/dre_layout.png)
+![Routed DRE, run 9](doc/img/dre_layout.png)
+
+## Status
+
+The block has been routed to GDS and signed off whole once (run 9 of
+`runs/README.rst`, RTL of commit `b8aa56c`, flow of commit `287dd9f`). The
+verdict is SIGNOFF FAIL, so the block is **not signed off**. Every miss is
+listed in `signoff/pending` with its figure, and the run's figures are
+recorded in `runs/signoff.csv`.
+
+The RTL is frozen at commit `b8aa56c`. The outline is fixed at a die of
+249.48 x 124.74 um (31,120.1 um2) and a core of 245.16 x 122.58 um, which
+the frozen netlist fills to 53.07% on the floorplan database. A later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+The checks of run 9 are given in the following table.
+
+| Class | Checks | Result |
+|---|---|---|
+| Function | lock, design, bench, coverage, mutants, gatesim, goals | pass |
+| Logic | size, structure, crossings, equiv | pass |
+| Logic | rtl | fail: 1,775 registers unmatched behind 172 that synthesis merged or renamed. With those listed under `[[retimed]]` it passes in a run of its own on the same netlist (1,367 of 33,966 points rest on random cycles) |
+| Layout | placement, macros, grid, routing, power, ir | pass |
+| Decks | drc, lvs | pass (ASAP7 has no LVS deck, see the check's notes) |
+| Timing | corners, parasitics, sdc, constrained, exceptions | pass |
+| Timing | slack | fail: hold at FF -20.4 ps (21 endpoints), at TT -11.6 ps, at SS -1.2 ps; setup passes (+4.1 ps) |
+| Timing | clocks | fail: one scan-out register 72.7 ps after the mean (limit 47.15 ps), clock slew 68.0 ps at TT (limit 60) |
+| Timing | electrical | fail: 79 pins over the 320 ps slew limit at SS, 6 scan-out ports without a buffer |
+| Not applicable | frozen, antenna, rebuilt, levels, faults | the kit has no antenna rules, nothing is frozen or rebuilt yet |
 
 ## Targets and results
 
 Each target of the specification is given below with the latest measured
-figure and the run that gave it. Run numbers refer to `runs/README.rst`, and
-the function results come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit `4fa153b`.
+figure and the run that gave it. Run numbers refer to `runs/README.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +24.4 ps placed, ideal clock | run 5 |
-| Hold at SS and FF | 0 ps | -4.0 ps at FF after global route, trial placement | run 6 |
+| Clock, setup at SS with OCV | 943 ps | +4.1 ps | run 9, sign-off |
+| Hold at SS, TT and FF | 0 ps | -20.4 ps at FF | run 9, sign-off |
 | Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | `test=workload` |
 | Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | R01 |
-| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized, 69,635 placed | run 5 |
-| Starting utilization | 53% | 53.04% | run 5 |
-| Outline | 2:1 rectangle | die 249.48 x 124.74 um | run 5 |
-| SLVT share | at most 32% | 27.76% placed | run 5 |
-| Global route overflow | none | 0 | run 4 |
-| Routing layers | M1 to M7 signal, M8 and M9 power | grid as planned, routing not run | |
-| Static IR drop | 2% a rail | not run | |
-| DRC and LVS | clean | not run | |
+| Size | about 50,000 cells, ceiling 100,000 | 69,540 synthesized, 79,217 routed | run 9 |
+| Starting utilization | 53% | 53.07% | floorplan check |
+| Outline | 2:1 rectangle | die 249.48 x 124.74 um | run 9 |
+| SLVT share | at most 32% | 25.03% routed | run 9, own script |
+| Global route overflow | none | 0 | run 9 |
+| Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 DRC after detailed routing | run 9 |
+| Static IR drop | 2% a rail | pass, an estimate resting on the stated macro power | run 9, sign-off |
+| Power on the workload | no limit, input to the IR check | 50.2 mW, an estimate resting on the stated macro power | run 9, sign-off |
+| DRC and LVS | clean | pass | run 9, sign-off |
 | Testbench | every run passes | 11 of 11 | signoff bench |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants |
 
-The design has been placed, and a trial placement has had its clock tree and
-global route (run 6: -42.3 ps at SS on two paths from `m_axis_tready`, no
-overflow). It has not been routed in detail, so it is not signed off, and no
-whole sign-off run has been made. The RTL is not frozen.
+The project's own checks on run 9's final views pass: the scan shift
+through all 8 chains, the four-state reset simulation in Icarus, the SLVT
+share (25.03%), and the floorplan and scan check (53.07%). The port clock
+script puts the port registers between -36.6 and +72.7 ps of the register
+mean at SS.
 
 ## Documents
 
