@@ -21,10 +21,10 @@ only where the power grid allows.
 ================
 
 ``make handoff`` builds the views below from the routed database. None of
-them is committed. The routed database and therefore these views do not
-exist yet: the clock tree and global route stages have run on a trial
-placement (run record R04), and detailed routing, finishing and the
-hand-off stage have not completed a run.
+them is committed. The views of run 9 (RTL of commit ``b8aa56c``) exist but
+are not signed off: its whole sign-off run failed on hold at FF, clock
+slew, one scan-out register's clock and signal slew, as listed in the
+sign-off pending list.
 
 ================ ============================================================
 View             Content
@@ -44,11 +44,13 @@ Pin order        Pins by edge in the order of the layout
 
 The port budgets are those of the specification, measured from the mean
 clock arrival at the block's registers, so the SoC must balance its clock
-to that mean. The block leaves 490 ps inside for the west inputs, 302 ps
-for the east outputs and 443 ps for reset and scan. Every output is driven
-straight from a register near its edge, and every input goes straight to a
-register, except ``m_axis_tready``, which also reaches the clock gate
-enable of the output skid buffer.
+to that mean, which is 381 ps after the ``clk`` pin at SS in run 9. The
+block leaves 490 ps inside for the west inputs, 302 ps for the east outputs
+and 443 ps for reset and scan. Every stream output is driven straight from
+a register near its edge, and every stream input reaches only the D inputs
+of registers, never a clock gate enable. In run 9 the ``scan_out`` pins are
+still driven straight from the last flip-flop of their chains, without a
+port buffer.
 
 4 Reset and start-up
 ====================

@@ -101,6 +101,8 @@ the project's own checks.
 |---|---|
 | `make bench` | Testbench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitching, placement |
-| `make signoff` | Everything from a clean checkout to GDS and the whole sign-off run |
+| `make cts global-route route final gds handoff` | Clock tree, routing, fill, GDS and the hand-off views, each stage from the last |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the whole sign-off run, then the project's own scripts on the final views; fails if any of them fails |
+| `make eco` | Timing repair on the routed database and a route of the changed nets. Not in the main line: its detailed route takes up every net again (run record r05) |
 
 Thread counts are pinned by `THREADS` (default 8), so runs repeat exactly.
