@@ -87,6 +87,15 @@ but the detailed router then took up every net again (1.67 million
 violations in its first pass) and was stopped. The final views of run 9 are
 therefore taken from the routed database without that repair.
 
+Global routing of run 9 had no overflow on any layer, with 549,138 um of
+wire, so no congestion picture was kept for it.
+
+.. code-block:: text
+
+   M2              651558        216846           33.28%             0 /  0 /  0
+   M3              884069        267349           30.24%             0 /  0 /  0
+   Total          3974611        733034           18.44%             0 /  0 /  0
+
 Detailed routing took 29 minutes with eight threads (run 9), and the GDS
 was streamed with the platform's layer map. The picture is run 9.
 
