@@ -114,4 +114,5 @@ signoff: handoff
 	$(CHECKS) scan-shift SCAN_NETLIST=$(DRE_FINAL)/dre.v || status=1; \
 	$(CHECKS) vt-share VT_SHARE_INPUT=$(DRE_FINAL)/dre.odb || status=1; \
 	$(CHECKS) port-clock PORT_CLOCK_DB=$(DRE_FINAL)/dre.odb PORT_CLOCK_SPEF=$(DRE_FINAL)/dre.spef || status=1; \
+	$(MAKE) -C $(DRE_ROOT) check-floorplan || status=1; \
 	exit $$status
