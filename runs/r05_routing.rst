@@ -96,7 +96,9 @@ wire, so no congestion picture was kept for it.
    M3              884069        267349           30.24%             0 /  0 /  0
    Total          3974611        733034           18.44%             0 /  0 /  0
 
-Detailed routing took 29 minutes with eight threads (run 9), and the GDS
+Run 9's tree stage ran with four threads and every other stage with eight,
+so ``make`` at its default of eight threads repeats run 9 up to its tree
+stage. Detailed routing took 29 minutes with eight threads (run 9), and the GDS
 was streamed with the platform's layer map. The picture is run 9.
 
 .. image:: img/r05_route.png
