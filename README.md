@@ -56,9 +56,9 @@ figure and the run that gave it. Run numbers refer to `runs/README.rst`.
 | SLVT share | at most 32% | 25.03% routed | run 9, own script |
 | Global route overflow | none | 0 | run 9 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 DRC after detailed routing | run 9 |
-| Static IR drop | 2% a rail | pass, an estimate resting on the stated macro power | run 9, sign-off |
-| Power on the workload | no limit, input to the IR check | 50.2 mW, an estimate resting on the stated macro power | run 9, sign-off |
-| DRC and LVS | clean | pass | run 9, sign-off |
+| Static IR drop | 2% a rail | 1.47% (10.3 mV), an estimate resting on the stated macro power | run 9, sign-off |
+| Power on the workload | no limit, input to the IR check | 50.2 mW (25.0 mW of macros), an estimate resting on the stated macro power | run 9, sign-off |
+| DRC and LVS | clean | pass. The deck ran on 65 of the die's 325 windows, and 30,516 markers in 17 rules that stock blocks break too are not judged | run 9, sign-off |
 | Testbench | every run passes | 11 of 11 | signoff bench |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants |
