@@ -328,14 +328,42 @@ the chain lengths stay as frozen.
 ==================
 
 The first synthesis gave 81,957 cells at P = 6 and 75,989 at P = 5, so P is
-5, the width nearest the planned 50,000 cells (run record R01). The
-requantization unit is the main excess over the plan's 57,000 cells: its
-eight lanes each form a 25 x 16 product at one column a cycle, which the
-review already found larger than the first budget. After the lanes were
-pipelined (R02) the design has 79,629 cells with Booth encoding, and
-69,524 cells without it, which is the synthesis in use. Every figure is
-under the locked ceiling of 100,000 cells.
+5, the width nearest the planned size (run record R01). After the
+requantization lanes were pipelined (R02) the design had 79,629 cells with
+Booth encoding and 69,540 without it, which is the synthesis in use.
 
-The RTL is not frozen yet. The outline of Section 7 is therefore still
-recomputed from each synthesis, and it becomes a goal on the die area at
-RTL freeze.
+The RTL is frozen at commit ``b8aa56c``, and the outline of Section 7 with
+it. The frozen netlist holds 69,540 cells, which the sign-off command counts
+as 69,524, under the ceiling of 100,000 cells. Its cells are given by unit
+in the following table, against the plan of Section 3. Clock gates are
+counted in the unit that holds them, and each SRAM wrapper with its unit.
+
+======================= ========= ========= ===========
+Unit                    Planned   Frozen    Area (um2)
+======================= ========= ========= ===========
+``dre_stream_in``       300       370       57.8
+``dre_parser``          900       872       113.8
+``dre_weight_store``    400       729       1,482.0
+``dre_line_buffer``     5,000     3,601     4,374.6
+``dre_window``          2,500     5,121     904.5
+``dre_mac_array``       29,000    28,173    3,617.0
+``dre_requant``         16,000    27,995    3,970.0
+``dre_residual``        500       1,141     162.2
+``dre_stream_out``      300       421       63.8
+``dre_sequencer``       900       971       117.7
+Clock gates             --        131       34.3
+Top level               --        15        1.5
+Total                   55,800    69,540    14,899.5
+======================= ========= ========= ===========
+
+The areas include the 16 macros (5,595.9 um2) inside their units. The plan
+was off in two units. Each requantization lane forms a 25 x 16 product at
+one column a cycle and is pipelined for the clock, so the unit is 1.75 times
+its budget, as design review finding R10 had counted. The window keeps a
+staging copy of the next group beside its 3 x P window words (1,920 register
+bits against the planned 3 x (P + 2) words), with a load-or-shift
+multiplexer on every window bit and a row select on every tap word, so it is
+twice its budget. The array is 40 multiply-accumulates at P = 5 instead of 48,
+which keeps it near its budget. The other units differ by a few hundred
+cells. The requirements' first estimate of about 50,000 cells was therefore
+low by 40%, with no function padded or cut.
