@@ -33,10 +33,15 @@ utl::info FLW 30 "[llength $macro_pins] macro clock pins taken off clk"
 # Tree
 # ==============================================================================
 
+# Leaf clusters of up to 15 sinks over 40 um gave 68 ps of clock slew at TT
+# on the accumulator branches. Ten sinks within 30 um keep the leaf wire
+# short enough for the 60 ps limit.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -sink_clustering_size 10 \
+    -sink_clustering_max_diameter 30 \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -69,41 +74,78 @@ while {[llength $frontier]} {
     set frontier $next
 }
 
-# Each macro hangs on the tree net whose driver is near it and whose arrival
-# is closest to 100 ps ahead of the register mean. The early read leaves the
-# read data time to reach its register, and the write side takes the hold
-# margin of the macro inputs.
+# Each macro gets a buffer of its own beside its clock pins, hung on the
+# tree net with a sink nearby whose arrival is closest to 100 ps ahead of the
+# register mean less the buffer. The early read leaves the read data time to
+# reach its register, and the write side takes the hold margin of the macro
+# inputs. In run 11 the macro pins hung straight on register leaf nets, and
+# the global routes to the pins on the far side of a macro gave a clock gate
+# on one of those nets 362 ps of slew.
 set register_mean [mean_clock_arrival clk ss]
 set target        [expr {$register_mean - 100.0}]
 set dbu           [$block getDbUnitsPerMicron]
+set sram_buffer   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_delay    18.0
 
 set macros {}
 foreach iterm $macro_pins {
     dict lappend macros [$iterm getInst] $iterm
 }
+set count 0
 dict for {macro iterms} $macros {
-    set box  [$macro getBBox]
+    set pin_x {}
+    set pin_y {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend pin_x $x
+        lappend pin_y $y
+    }
+    set px  [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+    set by  [expr {int([tcl::mathop::+ {*}$pin_y] / [llength $pin_y])}]
+    set box [$macro getBBox]
+    if {$px - [$box xMin] < [$box xMax] - $px} {
+        set bx [expr {[$box xMin] - 2 * $dbu}]
+    } else {
+        set bx [expr {[$box xMax] + 1 * $dbu}]
+    }
+
     set best {}
     foreach entry $tree_nets {
         lassign $entry net driver
         if {$driver eq {}} continue
-        set name    [[$driver getInst] getName]/[[$driver getMTerm] getName]
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        lassign [[$driver getInst] getLocation] x y
-        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
-        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-        set distance [expr {($dx + $dy) / double($dbu)}]
-        set score [expr {abs($arrival - $target) + 0.5 * $distance}]
-        if {$best eq {} || $score < [lindex $best 0]} {
-            set best [list $score $net $arrival $distance]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
+            if {$distance > 40} continue
+            set name    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            set score   [expr {abs($arrival + $sram_delay - $target) + 0.5 * $distance}]
+            if {$best eq {} || $score < [lindex $best 0]} {
+                set best [list $score $net $arrival $distance]
+            }
         }
     }
-    lassign $best score net arrival distance
-    foreach iterm $iterms {
-        $iterm connect $net
+    if {$best eq {}} {
+        utl::error FLW 33 "no tree net within 40 um of [$macro getName]"
     }
-    utl::info FLW 31 [format "%s on %s, arrival %.0f ps, %.0f um away" \
-        [$macro getName] [$net getName] $arrival $distance]
+    lassign $best score net arrival distance
+
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$count]
+    set local  [odb::dbNet_create $block sram_clk_$count]
+    $local setSigType CLOCK
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach iterm $iterms {
+        $iterm connect $local
+    }
+    incr count
+    utl::info FLW 31 [format "%s through %s on %s, sink arrival %.0f ps, %.0f um away" \
+        [$macro getName] [$buffer getName] [$net getName] $arrival $distance]
 }
 utl::info FLW 32 [format "register mean arrival %.0f ps, macro target %.0f ps" $register_mean $target]
 
@@ -120,7 +162,7 @@ estimate_parasitics -placement
 # on a free tree net with a sink nearby, directly or through one new buffer,
 # whichever brings it nearest the mean at both corners.
 set port_pins {}
-foreach port [get_ports {s_axis_* m_axis_* rst_n}] {
+foreach port [get_ports {s_axis_* m_axis_* rst_n scan_in* scan_out*}] {
     if {[get_property $port direction] eq "input"} {
         lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat]
     } else {
@@ -153,7 +195,7 @@ foreach corner $corners {
 set units {}
 foreach pin $port_pins {
     if {[$pin is_top_level_port]} continue
-    set inst [$block findInst [get_full_name [$pin instance]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
     set unit [$inst findITerm CLK]
     if {$unit eq "NULL"} continue
@@ -172,7 +214,39 @@ set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffer_delay  {ss 22e-12 ff 12e-12}
 set reach         [expr {30 * $dbu}]
 
-set moved 0
+# The clock pin moves onto net, directly or through a new buffer at the
+# pin, which is returned
+proc hang_clock_pin {unit net buffered name} {
+    set block [ord::get_db_block]
+    $unit disconnect
+    if {!$buffered} {
+        $unit connect $net
+        return {}
+    }
+    lassign [[$unit getInst] getLocation] x y
+    set inst  [odb::dbInst_create $block $::buffer_master $name]
+    set local [odb::dbNet_create $block ${name}_net]
+    $local setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $local
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $unit connect $local
+    return $inst
+}
+
+proc unhang_clock_pin {unit buffer} {
+    $unit disconnect
+    if {$buffer ne {}} {
+        odb::dbNet_destroy [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+    }
+}
+
+set moved  0
+set trials 0
 dict for {unit register} $units {
     set reg_time  [clock_times [get_pins $register/CLK]]
     set unit_time [clock_times [iterm_pin $unit]]
@@ -183,7 +257,7 @@ dict for {unit register} $units {
     if {$offset < 20e-12} continue
 
     lassign [[$unit getInst] getLocation] ux uy
-    set best [list $offset [$unit getNet] 0]
+    set candidates {}
     dict for {name driver} $free_nets {
         set net [$block findNet $name]
         set nearest {}
@@ -200,6 +274,7 @@ dict for {unit register} $units {
         # The arrival at the nearest sink counts the net's own wire
         set net_time [clock_times [iterm_pin [lindex $nearest 1]]]
         foreach buffered {0 1} {
+            if {$net eq [$unit getNet] && !$buffered} continue
             set miss 0.0
             foreach corner $corners {
                 set down [expr {[dict get $reg_time $corner] - [dict get $unit_time $corner]}]
@@ -207,33 +282,54 @@ dict for {unit register} $units {
                 set arrival [expr {[dict get $net_time $corner] + $added + $down}]
                 set miss [expr {max($miss, abs($arrival - [dict get $means $corner]))}]
             }
-            if {$miss < [lindex $best 0]} {
-                set best [list $miss $net $buffered]
+            if {$miss < $offset} {
+                lappend candidates [list $miss $net $buffered]
             }
         }
     }
-    lassign $best miss net buffered
-    if {$net eq [$unit getNet] && !$buffered} continue
 
-    $unit disconnect
-    if {$buffered} {
-        set name  port_clkbuf_$moved
-        set inst  [odb::dbInst_create $block $buffer_master $name]
-        set local [odb::dbNet_create $block ${name}_net]
-        $local setSigType CLOCK
-        $inst setLocation $ux $uy
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $local
-        [$inst findITerm VDD] connect [$block findNet VDD]
-        [$inst findITerm VSS] connect [$block findNet VSS]
-        set net $local
+    # A new pin lengthens the net that it joins, and in run 11 three
+    # registers hung on one net came out 60 ps later than predicted. Each
+    # move is therefore measured, and the best of the three best predictions
+    # is kept.
+    set original [$unit getNet]
+    set kept     [list $offset $original {} 0.0]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+        lassign $candidate miss net buffered
+        set buffer [hang_clock_pin $unit $net $buffered port_clkbuf_[incr trials]]
+        estimate_parasitics -placement
+        set reg_time [clock_times [get_pins $register/CLK]]
+        set measured 0.0
+        foreach corner $corners {
+            set measured [expr {max($measured, abs([dict get $reg_time $corner] - [dict get $means $corner]))}]
+        }
+        if {$measured < [lindex $kept 0]} {
+            lassign $kept - - old_buffer
+            if {$old_buffer ne {}} {
+                odb::dbNet_destroy [[$old_buffer findITerm Y] getNet]
+                odb::dbInst_destroy $old_buffer
+            }
+            set kept [list $measured $net $buffer $miss]
+            if {$measured < 15e-12} break
+        } else {
+            unhang_clock_pin $unit $buffer
+            set old [lindex $kept 2]
+            if {$old ne {}} {
+                $unit disconnect
+                $unit connect [[$old findITerm Y] getNet]
+            } else {
+                $unit disconnect
+                $unit connect [lindex $kept 1]
+            }
+        }
     }
-    $unit connect $net
+    lassign $kept measured net buffer miss
+    if {$net eq $original} continue
+
     incr moved
-    utl::info FLW 34 [format "%s (%s) %.0f ps off the mean, %.0f ps predicted on %s%s" \
+    utl::info FLW 34 [format "%s (%s) %.0f ps off the mean, %.0f ps predicted and %.0f ps measured on %s%s" \
         [[$unit getInst] getName] $register [expr {$offset * 1e12}] [expr {$miss * 1e12}] \
-        [$net getName] [expr {$buffered ? " through a new buffer" : ""}]]
+        [expr {$measured * 1e12}] [$net getName] [expr {$buffer ne {} ? " through a new buffer" : ""}]]
 }
 utl::info FLW 35 "$moved of [dict size $units] port register clock pins moved"
 
@@ -277,6 +373,16 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_hold 10
 report_corners "second round"
+
+# ==============================================================================
+# Slew, capacitance and fanout
+# ==============================================================================
+
+# Hold cells and legalization leave long nets behind weak drivers (HB2 on a
+# long wire, a placement buffer on 57 loads); 79 pins broke 320 ps at SS
+# in run 9 with no repair after the tree. The clock nets are left alone.
+repair_design -slew_margin 20 -cap_margin 20
+report_corners "slew repaired"
 
 # ==============================================================================
 # Legalization

@@ -22,22 +22,28 @@ report_corners "global route"
 # Timing repair on routed estimates
 # ==============================================================================
 
-# Only misses are repaired, and the changed nets are routed again
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Hold repair aims 15 ps above zero. In run 9 the worst hold path lost
+# 10.6 ps between these estimates and extraction, and legalizing the hold
+# cells cost more, so a second round repairs what the first round's
+# legalization and rerouting left.
+proc repair_round {round} {
     global_route -start_incremental
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+    if {$round == 1} {
+        repair_design -slew_margin 10 -cap_margin 10
     }
-    # The smaller HB delay cells only, as in the tree stage
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
     unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 25
     set_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $::build/reports/grt_congestion_repair_$round.rpt
     estimate_parasitics -global_routing
-    report_corners "repaired at global route"
+    report_corners "repair round $round"
+}
+
+repair_round 1
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 10.0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+    repair_round 2
 }
 
 # ==============================================================================

@@ -113,4 +113,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 utl::info FLW 21 "stitched $chains chains of [join $lengths {, }] flops"
+
+# ==============================================================================
+# Scan port buffers
+# ==============================================================================
+
+# The placement buffers went in while scan_in was unloaded and scan_out was
+# tied, so the chain ends would meet their ports directly. Each such port
+# gets a buffer at its pin now, ahead of legalization and the clock tree.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core_bottom   [[$block getCoreArea] yMin]
+set added         0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach direction {in out} {
+        set port_name scan_${direction}\[$chain\]
+        set bterm    [$block findBTerm $port_name]
+        set port_net [$bterm getNet]
+        set iterms   [$port_net getITerms]
+        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+
+        set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$chain]
+        set net    [odb::dbNet_create $block scan_${direction}_port_$chain]
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        if {$direction eq "in"} {
+            foreach iterm [$port_net getITerms] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        } else {
+            $bterm disconnect
+            $bterm connect $net
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] $core_bottom
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+}
+utl::info FLW 22 "$added scan port buffers added"
+
 write_db $build/3_2_scan_stitch.odb
