@@ -61,12 +61,41 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into 8 chains after synthesis"
 
 # ==============================================================================
-# Registers that synthesis merged or renamed
+# Registers that synthesis merged or replaced by constants
 # ==============================================================================
 
+# Each group of equal copies is listed whole, kept flip-flop included, because
+# the rtl check pairs merged copies only among the registers listed here. What
+# they feed rests on the random cycles, most of it the products and
+# accumulators of array columns 1 to 4.
 [[retimed]]
-registers = ["reset_unit*", "fetch_slot*", "u_sequencer.fetch_next_slot*",
-             "u_mac_array.activation*", "u_mac_array.first_4*", "u_mac_array.first_5*",
-             "u_mac_array.g_column*.u_accumulator_gate.enable", "u_mac_array.g_column*.u_product_gate.enable",
-             "u_mac_array.g_operand*", "u_window.g_row_select*", "u_requant.g_stage_2*.sum*40*"]
-reason   = "synthesis merges registers that always hold equal values (the per-unit reset copies, the array's per-column gate enables, first-tap flags and operand copies, the window's row selects, the sign extension of each requantization sum) and names the sequencer's fetch_slot register after its module, where the elaborated RTL names it after the top-level net"
+registers = ["reset_unit"]
+reason    = "the ten unit reset copies take the same D (reset_sampled), so synthesis keeps reset_unit[0] for every unit"
+
+[[retimed]]
+registers = ["u_mac_array.g_operand[*].channel", "u_mac_array.g_operand[*].luma", "u_mac_array.g_operand[*].residual"]
+reason    = "the five pixel columns' copies of the tap channel select and the luma and residual flags take the same D, so synthesis keeps column 4's"
+
+[[retimed]]
+registers = ["u_mac_array.activation[8]", "u_mac_array.activation[9]", "u_mac_array.activation[*8]", "u_mac_array.activation[*9]"]
+reason    = "bits 9 and 8 of the eight lanes of a column are loaded with the same value under the same gate, so synthesis keeps one pair per column"
+
+[[retimed]]
+registers = ["u_mac_array.first_4", "u_mac_array.first_5"]
+reason    = "the five columns' first-tap flags take the same D, so synthesis keeps column 0's"
+
+[[retimed]]
+registers = ["u_mac_array.g_column[*].u_product_gate.enable", "u_mac_array.g_column[*].u_accumulator_gate.enable"]
+reason    = "the five columns' gate enables (valid_4, valid_5) take the same D and synchronous reset, so synthesis keeps column 0's"
+
+[[retimed]]
+registers = ["u_window.g_row_select[*].row_select"]
+reason    = "the five columns' kernel row selects take the same D, so synthesis keeps column 3's"
+
+[[retimed]]
+registers = ["u_sequencer.fetch_next_slot[1]", "u_sequencer.fetch_next_slot[2]", "u_sequencer.fetch_next_slot[3]", "u_sequencer.fetch_next_slot[4]"]
+reason    = "fetch_next_slot[k] takes the same D as fetch_slot[k-1], so synthesis merges it into that register"
+
+[[retimed]]
+registers = ["u_requant.g_stage_2[*].sum[40]", "u_requant.g_stage_2[*].sum[41]"]
+reason    = "bits 41 and 40 of each stage 2 sum are loaded with 1 at every update (the sign correction of the first product row), so synthesis replaces them with the constant"
