@@ -74,19 +74,38 @@ vt-share-bad:
 # Clock at the port registers
 # ==============================================================================
 
+# Each corner is timed in a session of its own
+PORT_CLOCK_CORNERS ?= ss ff
+PORT_CLOCK_THREADS ?= 2
+PORT_CLOCK_RUN      = $(CHECK_ENV) THREADS=$(PORT_CLOCK_THREADS) $(OPENROAD) -no_init -exit \
+                      -threads $(PORT_CLOCK_THREADS) $(DRE_ROOT)/scripts/port_clock.tcl
+
 port-clock:
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECK_ENV) PORT_CLOCK_DB=$(PORT_CLOCK_DB) PORT_CLOCK_SPEF=$(PORT_CLOCK_SPEF) \
-	    $(OPENROAD) -no_init -exit -threads 4 $(DRE_ROOT)/scripts/port_clock.tcl > $(CHECKS_BUILD)/port_clock.txt 2>&1; \
-	    status=$$?; cat $(CHECKS_BUILD)/port_clock.txt; exit $$status
+	@status=0; \
+	for corner in $(PORT_CLOCK_CORNERS); do \
+	    report=$(CHECKS_BUILD)/port_clock_$$corner.txt; \
+	    PORT_CLOCK_CORNER=$$corner PORT_CLOCK_DB=$(PORT_CLOCK_DB) PORT_CLOCK_SPEF=$(PORT_CLOCK_SPEF) \
+	        $(PORT_CLOCK_RUN) > $$report 2>&1 || status=1; \
+	    cat $$report; \
+	    grep -q "^PORT CLOCK DONE" $$report || status=1; \
+	done; \
+	exit $$status
 
-# A placed database before the clock tree must be refused
+# A placed database before the clock tree must be refused, and so must a
+# SPEF that is named but absent
 port-clock-bad:
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECK_ENV) PORT_CLOCK_DB=$(DRE_BUILD)/3_4_place.odb \
-	    $(OPENROAD) -no_init -exit -threads 4 $(DRE_ROOT)/scripts/port_clock.tcl > $(CHECKS_BUILD)/port_clock_bad.log 2>&1; \
+	PORT_CLOCK_DB=$(DRE_BUILD)/3_4_place.odb PORT_CLOCK_SPEF= \
+	    $(PORT_CLOCK_RUN) > $(CHECKS_BUILD)/port_clock_bad.log 2>&1; \
 	    status=$$?; tail -1 $(CHECKS_BUILD)/port_clock_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "port_clock passed a database without a clock tree"; exit 1; fi; \
 	    grep -q "^PORT CLOCK FAIL no clock tree" $(CHECKS_BUILD)/port_clock_bad.log \
 	        || { echo "port_clock failed on the bad case for another reason"; exit 1; }
-	@echo "port_clock failed on the bad case, as it must"
+	PORT_CLOCK_DB=$(DRE_BUILD)/3_4_place.odb PORT_CLOCK_SPEF=$(CHECKS_BUILD)/absent/dre.spef \
+	    $(PORT_CLOCK_RUN) > $(CHECKS_BUILD)/port_clock_bad_spef.log 2>&1; \
+	    status=$$?; tail -1 $(CHECKS_BUILD)/port_clock_bad_spef.log; \
+	    if [ $$status -eq 0 ]; then echo "port_clock passed a missing SPEF"; exit 1; fi; \
+	    grep -q "^PORT CLOCK FAIL .*/absent/dre.spef is missing" $(CHECKS_BUILD)/port_clock_bad_spef.log \
+	        || { echo "port_clock failed on the missing SPEF for another reason"; exit 1; }
+	@echo "port_clock failed on both bad cases, as it must"
