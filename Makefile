@@ -11,6 +11,7 @@ SIGNOFF := signoff run signoff/dre.toml
 include flow/flow.mk
 include scripts/checks.mk
 -include flow/backend.mk
+include eco/eco.mk
 
 .PHONY: ci ci-function ci-layout cases bench mutants early
 
