@@ -16,10 +16,11 @@ BACKEND_COMMON = $(DRE_ROOT)/flow/backend_setup.tcl \
                  $(DRE_ROOT)/constraints/dre_flow.sdc \
                  $(DRE_ROOT)/constraints/dre_func.sdc
 
-# $(1) stage script, $(2) stamp before, $(3) database written, $(4) database read
+# $(1) stage script, $(2) stamp before, $(3) database written, $(4) database
+# read, $(5) other scripts that the stage sources
 define backend_stage
 $(DRE_STAMPS)/$(1).hash: $(DRE_STAMPS)/$(2).hash FORCE
-	$$(call content_stamp,$$@,$(DRE_ROOT)/flow/$(1).tcl $(BACKEND_COMMON) $(DRE_STAMPS)/$(2).hash)
+	$$(call content_stamp,$$@,$(DRE_ROOT)/flow/$(1).tcl $(BACKEND_COMMON) $(5) $(DRE_STAMPS)/$(2).hash)
 
 $(DRE_BUILD)/$(3): $(DRE_STAMPS)/$(1).hash | $(DRE_BUILD)/$(4)
 	@mkdir -p $(DRE_LOGS)
@@ -34,13 +35,13 @@ endef
 $(eval $(call backend_stage,cts,detail_place,4_1_cts.odb,3_4_place.odb))
 $(eval $(call backend_stage,global_route,cts,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb))
-$(eval $(call backend_stage,final,detail_route,final/dre.odb,5_2_route.odb))
 
-# Timing repair on the routed database, kept out of the main line: after the
-# fresh global route that the repair needs, the detailed router took up every
-# net again (1.67 million violations in its first pass, run 9)
-$(eval $(call backend_stage,eco_repair,detail_route,5_3_eco_repair.odb,5_2_route.odb))
-$(eval $(call backend_stage,eco_route,eco_repair,5_3_eco.odb,5_3_eco_repair.odb))
+# The last misses are repaired on the routed database, and only the changed
+# nets are routed again
+ECO_ROUND = $(DRE_ROOT)/flow/eco_round.tcl
+$(eval $(call backend_stage,eco_repair,detail_route,5_3_eco_repair.odb,5_2_route.odb,$(ECO_ROUND)))
+$(eval $(call backend_stage,eco_route,eco_repair,5_3_eco.odb,5_3_eco_repair.odb,$(ECO_ROUND)))
+$(eval $(call backend_stage,final,eco_route,final/dre.odb,5_3_eco.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb
 global-route: $(DRE_BUILD)/5_1_grt.odb
