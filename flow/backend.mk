@@ -39,9 +39,8 @@ $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb)
 # The last misses are repaired on the routed database, and only the changed
 # nets are routed again
 ECO_ROUND = $(DRE_ROOT)/flow/eco_round.tcl
-$(eval $(call backend_stage,eco_repair,detail_route,5_3_eco_repair.odb,5_2_route.odb,$(ECO_ROUND)))
-$(eval $(call backend_stage,eco_route,eco_repair,5_3_eco.odb,5_3_eco_repair.odb,$(ECO_ROUND)))
-$(eval $(call backend_stage,final,eco_route,final/dre.odb,5_3_eco.odb))
+$(eval $(call backend_stage,eco_repair,detail_route,5_3_eco.odb,5_2_route.odb,$(ECO_ROUND)))
+$(eval $(call backend_stage,final,eco_repair,final/dre.odb,5_3_eco.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb
 global-route: $(DRE_BUILD)/5_1_grt.odb
@@ -84,8 +83,8 @@ gds: $(DRE_FINAL)/dre.gds
 # ==============================================================================
 
 # Each corner's timing view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow clock-to-output
-HANDOFF_CORNERS = ss ff
+# several corners loaded the fast view takes the slow clock-to-output
+HANDOFF_CORNERS = ss tt ff
 
 $(DRE_HANDOFF)/dre_%.lib: $(DRE_FINAL)/dre.odb $(DRE_ROOT)/flow/handoff.tcl
 	@mkdir -p $(DRE_HANDOFF) $(DRE_LOGS)
@@ -94,6 +93,7 @@ $(DRE_HANDOFF)/dre_%.lib: $(DRE_FINAL)/dre.odb $(DRE_ROOT)/flow/handoff.tcl
 
 $(DRE_HANDOFF)/dre.lef: $(DRE_HANDOFF)/dre_ss.lib
 
+# One extraction corner (the platform's rules) serves every timing corner
 handoff: $(DRE_FINAL)/dre.gds $(foreach corner,$(HANDOFF_CORNERS),$(DRE_HANDOFF)/dre_$(corner).lib)
 	cp $(DRE_FINAL)/dre.gds $(DRE_FINAL)/dre.v $(DRE_FINAL)/dre.spef $(DRE_HANDOFF)/
 	cp $(DRE_ROOT)/constraints/dre_func.sdc $(DRE_ROOT)/constraints/dre_shift.sdc $(DRE_HANDOFF)/

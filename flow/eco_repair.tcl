@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_repair.tcl    Timing repair round on the routed database
+# eco_repair.tcl    Repair and route round on the routed database
 # ==============================================================================
 
 # Hold is repaired at SS, TT and FF
@@ -11,14 +11,14 @@ source $root/flow/eco_round.tcl
 
 # Databases under $build, and the extracted parasitics of the input. Without
 # DRE_ECO_SPEF the input is extracted here.
-set input    5_2_route.odb
-set repaired 5_3_eco_repair.odb
-set spef     ""
+set input  5_2_route.odb
+set output 5_3_eco.odb
+set spef   ""
 if {[info exists ::env(DRE_ECO_INPUT)]} {
     set input $::env(DRE_ECO_INPUT)
 }
-if {[info exists ::env(DRE_ECO_REPAIRED)]} {
-    set repaired $::env(DRE_ECO_REPAIRED)
+if {[info exists ::env(DRE_ECO_OUTPUT)]} {
+    set output $::env(DRE_ECO_OUTPUT)
 }
 if {[info exists ::env(DRE_ECO_SPEF)]} {
     set spef $::env(DRE_ECO_SPEF)
@@ -90,4 +90,15 @@ eco_legalize
 eco_summary "repaired"
 
 eco_close
-write_db $build/$repaired
+
+# ==============================================================================
+# Route
+# ==============================================================================
+
+# The route runs in the same session. Read back from the written database,
+# the detailed router held no guides for the unchanged nets and took every
+# net up again (1.97 million violations in its first pass, run 12).
+eco_route eco
+eco_fill
+write_db $build/$output
+eco_report [file tail [file rootname $output]]

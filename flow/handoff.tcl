@@ -3,10 +3,17 @@
 # ==============================================================================
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
-read_db $build/final/dre.odb
 
-set corner  [lindex $corners 0]
+# The frozen database's views by default, or those of the ECO's
+set source  $build/final
 set handoff $build/handoff
+if {[info exists ::env(DRE_HANDOFF_SOURCE)]} {
+    set source  $::env(DRE_HANDOFF_SOURCE)
+    set handoff $::env(DRE_HANDOFF_DIR)
+}
+read_db $source/dre.odb
+
+set corner [lindex $corners 0]
 file mkdir $handoff
 
 # ==============================================================================
@@ -23,7 +30,7 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 source $platform/setRC.tcl
-read_spef $build/final/dre.spef
+read_spef $source/dre.spef
 
 # ==============================================================================
 # Timing model
