@@ -39,7 +39,8 @@ $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb)
 # The last misses are repaired on the routed database, and only the changed
 # nets are routed again
 ECO_ROUND = $(DRE_ROOT)/flow/eco_round.tcl
-$(eval $(call backend_stage,eco_repair,detail_route,5_3_eco.odb,5_2_route.odb,$(ECO_ROUND)))
+$(eval $(call backend_stage,extract,detail_route,5_2_route.spef,5_2_route.odb))
+$(eval $(call backend_stage,eco_repair,extract,5_3_eco.odb,5_2_route.spef,$(ECO_ROUND)))
 $(eval $(call backend_stage,final,eco_repair,final/dre.odb,5_3_eco.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb

@@ -9,8 +9,8 @@ if {![info exists ::env(DRE_CORNERS)]} {
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
 source $root/flow/eco_round.tcl
 
-# Databases under $build, and the extracted parasitics of the input. Without
-# DRE_ECO_SPEF the input is extracted here.
+# Databases under $build, and the extracted parasitics of the input, by
+# default beside it
 set input  5_2_route.odb
 set output 5_3_eco.odb
 set spef   ""
@@ -68,7 +68,9 @@ utl::info FLW 42 "$buffered scan outputs buffered"
 
 if {$spef eq ""} {
     set spef $build/[file rootname $input].spef
-    file delete $spef
+}
+if {![file exists $spef]} {
+    utl::error FLW 43 "$spef is missing"
 }
 eco_parasitics $spef
 eco_summary "input"
