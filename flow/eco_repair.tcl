@@ -97,9 +97,8 @@ eco_close
 # Route
 # ==============================================================================
 
-# The route runs in the same session. Read back from the written database,
-# the detailed router held no guides for the unchanged nets and took every
-# net up again (1.97 million violations in its first pass, run 12).
+# The route runs in the session that made the changes, where the global
+# router holds the guides of every net
 eco_route eco
 eco_fill
 write_db $build/$output
