@@ -9,7 +9,7 @@ DRE_HANDOFF = $(DRE_BUILD)/handoff
 KLAYOUT    ?= klayout
 PYTHON_EXE ?= python3
 
-.PHONY: cts global-route route eco final gds handoff
+.PHONY: cts global-route route repair final gds handoff
 
 # The routing stages share the two-corner setup instead of setup.tcl
 BACKEND_COMMON = $(DRE_ROOT)/flow/backend_setup.tcl \
@@ -41,12 +41,13 @@ $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb)
 ECO_ROUND = $(DRE_ROOT)/flow/eco_round.tcl
 $(eval $(call backend_stage,extract,detail_route,5_2_route.spef,5_2_route.odb))
 $(eval $(call backend_stage,eco_repair,extract,5_3_eco.odb,5_2_route.spef,$(ECO_ROUND)))
-$(eval $(call backend_stage,final,eco_repair,final/dre.odb,5_3_eco.odb))
+$(eval $(call backend_stage,eco_repair_2,eco_repair,5_4_eco.odb,5_3_eco.odb,$(ECO_ROUND) $(DRE_ROOT)/flow/eco_repair.tcl))
+$(eval $(call backend_stage,final,eco_repair_2,final/dre.odb,5_4_eco.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb
 global-route: $(DRE_BUILD)/5_1_grt.odb
 route: $(DRE_BUILD)/5_2_route.odb
-eco: $(DRE_BUILD)/5_3_eco.odb
+repair: $(DRE_BUILD)/5_4_eco.odb
 final: $(DRE_FINAL)/dre.odb
 
 # ==============================================================================

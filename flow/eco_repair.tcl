@@ -63,7 +63,7 @@ foreach port [get_ports {scan_out[*]}] {
 utl::info FLW 42 "$buffered scan outputs buffered"
 
 # ==============================================================================
-# Repair
+# Clock pins over the slew limit
 # ==============================================================================
 
 if {$spef eq ""} {
@@ -74,6 +74,76 @@ if {![file exists $spef]} {
 }
 eco_parasitics $spef
 eco_summary "input"
+
+# Registers that the tree step hung straight on a trunk net, and the far end
+# of a long leaf, broke the 60 ps clock slew limit at TT in run 12 (up to
+# 154.5 ps). Each group of such clock pins within 25 um of each other gets a
+# BUFx12 of its own at its centre, fed from the same net. The limit here is
+# 55 ps at the slowest corner.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu          [$block getDbUnitsPerMicron]
+set slow_pins    {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > 55.0} {
+        set iterm [$inst findITerm CLK]
+        dict lappend slow_pins [[$iterm getNet] getName] [list $iterm $slew]
+    }
+}
+set added 0
+dict for {net_name entries} $slow_pins {
+    set net    [$block findNet $net_name]
+    set groups {}
+    foreach entry $entries {
+        lassign [[[lindex $entry 0] getInst] getLocation] x y
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] gx gy members
+            if {abs($gx - $x) + abs($gy - $y) <= 25 * $dbu} {
+                lappend members [lindex $entry 0]
+                set count [llength $members]
+                set gx [expr {($gx * ($count - 1) + $x) / $count}]
+                set gy [expr {($gy * ($count - 1) + $y) / $count}]
+                lset groups $i [list $gx $gy $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list [lindex $entry 0]]]
+        }
+    }
+    foreach group $groups {
+        lassign $group gx gy members
+        set buffer [odb::dbInst_create $block $clock_buffer clock_slew_buffer_$added]
+        set local  [odb::dbNet_create $block clock_slew_net_$added]
+        $local setSigType CLOCK
+        $buffer setLocation [expr {int($gx)}] [expr {int($gy)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $local
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $local
+        }
+        incr added
+        utl::info FLW 44 "[llength $members] clock pins on $net_name behind [$buffer getName]"
+    }
+}
+
+# The hand edits are followed by a fresh read of the parasitics
+if {$added} {
+    eco_parasitics $spef
+    eco_summary "clock slew repaired"
+}
+
+# ==============================================================================
+# Repair
+# ==============================================================================
 
 repair_design -slew_margin 10 -cap_margin 10
 
