@@ -13,7 +13,7 @@ include scripts/checks.mk
 -include flow/backend.mk
 include eco/eco.mk
 
-.PHONY: ci ci-function ci-layout cases bench mutants early
+.PHONY: ci ci-function ci-layout cases bench mutants early eco eco-handoff
 
 # ==============================================================================
 # Function
@@ -38,6 +38,27 @@ mutants:
 
 early: $(DRE_BUILD)/3_4_place.odb
 	$(SIGNOFF) -j $(THREADS) --early $(DRE_BUILD)/3_4_place.odb --out build/signoff/early
+
+# ==============================================================================
+# White level ECO
+# ==============================================================================
+
+ECO_DIR = $(DRE_ROOT)/build/eco
+
+# The ECO starts from the frozen routed database and leaves it untouched
+eco: final
+	$(MAKE) -f eco/eco_layout.mk THREADS=$(THREADS) eco-gds
+
+eco-handoff: eco
+	@mkdir -p $(ECO_DIR)/handoff $(DRE_LOGS)
+	for corner in ss tt ff; do \
+	    DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
+	        $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff.tcl \
+	        > $(DRE_LOGS)/eco_handoff_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_DIR)/final/dre.gds $(ECO_DIR)/final/dre.v $(ECO_DIR)/final/dre.spef $(ECO_DIR)/handoff/
+	cp constraints/dre_func.sdc constraints/dre_shift.sdc $(ECO_DIR)/handoff/
+	ls -l $(ECO_DIR)/handoff
 
 # ==============================================================================
 # Continuous integration

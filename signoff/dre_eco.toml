@@ -103,3 +103,46 @@ reason    = "bits 41 and 40 of each stage 2 sum are loaded with 1 at every updat
 # ==============================================================================
 # Frozen database and ECO goals
 # ==============================================================================
+
+# The change takes 20 spare flip-flops and one spare clock gate, which are
+# renamed after the new registers and the new gate, and removes their tie
+# cells. No other start cell moves.
+[frozen]
+start  = "build/dre/final/dre.odb"
+keep   = ["outline", "pins", "pin_order", "placement"]
+except = ["u_parser.spare_sdfhx1_3", "u_parser.spare_sdfhx1_3_tie",
+          "u_parser.spare_sdfhx1_5", "u_parser.spare_sdfhx1_5_tie",
+          "u_parser.spare_sdfhx1_8", "u_parser.spare_sdfhx1_8_tie",
+          "u_parser.spare_sdfhx1_9", "u_parser.spare_sdfhx1_9_tie",
+          "u_parser.spare_sdfhx1_10", "u_parser.spare_sdfhx1_10_tie",
+          "u_parser.spare_sdfhx1_11", "u_parser.spare_sdfhx1_11_tie",
+          "u_parser.spare_sdfhx1_12", "u_parser.spare_sdfhx1_12_tie",
+          "u_parser.spare_sdfhx1_13", "u_parser.spare_sdfhx1_13_tie",
+          "u_parser.spare_sdfhx1_14", "u_parser.spare_sdfhx1_14_tie",
+          "u_parser.spare_sdfhx1_15", "u_parser.spare_sdfhx1_15_tie",
+          "u_residual.spare_icgx1_0", "u_residual.spare_icgx1_0_tie",
+          "u_residual.spare_sdfhx1_5", "u_residual.spare_sdfhx1_5_tie",
+          "u_residual.spare_sdfhx1_7", "u_residual.spare_sdfhx1_7_tie",
+          "u_residual.spare_sdfhx1_8", "u_residual.spare_sdfhx1_8_tie",
+          "u_residual.spare_sdfhx1_9", "u_residual.spare_sdfhx1_9_tie",
+          "u_residual.spare_sdfhx1_10", "u_residual.spare_sdfhx1_10_tie",
+          "u_residual.spare_sdfhx1_11", "u_residual.spare_sdfhx1_11_tie",
+          "u_residual.spare_sdfhx1_12", "u_residual.spare_sdfhx1_12_tie",
+          "u_residual.spare_sdfhx1_13", "u_residual.spare_sdfhx1_13_tie",
+          "u_residual.spare_sdfhx1_14", "u_residual.spare_sdfhx1_14_tie",
+          "u_residual.spare_sdfhx1_15", "u_residual.spare_sdfhx1_15_tie"]
+reason = "the spares taken for the white level registers and their clock gate carry the new names, and their tie cells are removed"
+
+# The new netlist gives 117 cells (68 in the clamp and 49 in the register
+# cones), the 21 spares taken count again under their new names, and repair
+# adds 17 buffers on clock, setup and hold paths. The bound leaves room for
+# the repair on a later start database.
+[[goal]]
+figure = "cells_added"
+max    = 180
+
+# Only the nets of the spliced cells, of the rewired pins and of the repair
+# buffers are routed again (235 on the run 9 database)
+[[goal]]
+figure = "nets_rerouted"
+max    = 300
