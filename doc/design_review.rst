@@ -37,15 +37,15 @@ R4   high     Software that writes the white level     A white level of 0 select
 R5   medium   Six lanes draining one channel a cycle   Eight requantization lanes, one per output     ``test=workload``: random weights, every
               cannot form line-buffer words within a   channel, drain one column a cycle              pixel compared with the model
               9-cycle L1 group
-R6   medium   Pad pixels of the last ROW beat land on  No unit writes a column at or past the width  ``test=workload``: nonzero pad pixels.
-              columns 0 to 3 through the 7-bit address of what it writes                              RTL assertion on every line-buffer write
-                                                                                                      address
+R6   medium   Pad pixels of the last ROW beat land on  No unit writes a column at or past the width   ``test=workload``: nonzero pad pixels.
+              columns 0 to 3 through the 7-bit         of what it writes                              RTL assertion on every line-buffer write
+              address                                                                                 address
 R7   medium   A new white level clamps the previous    The white level is held with the pending       Two stripes at 1023 then 600 with a long
               stripe's last rows                       geometry                                       output stall, on the ECO netlist
 R8   medium   ECO flip-flops outside the scan chains   Spare SDFH pools stitched into the chains      Scan shift simulation of the ECO netlist
 R9   medium   The core sized from synthesized area     Utilization counted on the floorplan           Floorplan check on the floorplan database
               reads 55.8% after the scan swap and taps database after the swap and taps
-R10  medium   Requantization budget too small for its  Requantization budgeted at 16,000 cells, P    First synthesis counted per module
+R10  medium   Requantization budget too small for its  Requantization budgeted at 16,000 cells, P     First synthesis counted per module
               shadow, word registers and multipliers   set from the first synthesis
 R11  low      Window refill wait missing from the      Cycle table restated with the wait. The RTL    ``test=workload`` prints the figure
               cycle table                              removes it with staging words
@@ -67,7 +67,7 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 
 The state of each covering test is given in the following table. The
 function results are from commit ``b8aa56c``, and the layout results from
-the whole sign-off run of run 9 (``runs/signoff.csv``). A test that has not
+the whole sign-off run of run 13 (``runs/signoff.csv``). A test that has not
 run yet says so.
 
 ==== ===================================================================
@@ -79,13 +79,15 @@ R2   ``test=reset`` and ``test=resets`` pass, and sign-off gatesim passes
      starts and from all ones (22 of 22)
 R3   Sign-off power reads 50.2 mW with the stated macro power, and static
      IR drop passes on both rails (run 9)
-R4   Not built yet (late change)
+R4   The 11 frozen cases (field 0) pass unchanged on the patched RTL.
+     Not yet run on the ECO netlist
 R5   ``test=workload`` passes
 R6   ``test=workload`` passes, and the RTL assertion never fires
-R7   Not built yet (late change)
+R7   ``test=white`` passes on the patched RTL (finding E1). Not yet run
+     on the ECO netlist
 R8   Spare pools with SDFH are on the chains, and the scan shift
-     simulation of the final netlist passes through all 8 chains (run 9).
-     ECO not built yet
+     simulation of the final netlist passes through all 8 chains (run 13).
+     The scan shift simulation of the ECO netlist has not been run
 R9   Floorplan check passes at 53.07% on the frozen netlist
 R10  Counted in run record R01. Requantization is 28,176 cells, over the
      new budget too (Section 12 of the specification)
@@ -96,4 +98,59 @@ S1   Every run passes with the X-returning regfile model, and the RTL
      assertion never fires
 S2   ``test=stall`` passes
 S3   ``test=frames`` passes
+==== ===================================================================
+
+3 Late change
+=============
+
+The white level change was reviewed against the plan, the specification
+and the frozen RTL and flow in the same way, before its patch and script
+were written. Its findings are listed in the following table.
+
+==== ======== ======================================== ============================================== ==========================================
+ID   Severity Failing case                             Fix                                            Covered by
+==== ======== ======================================== ============================================== ==========================================
+E1   high     Loaded with the other pending GEOMETRY   u_parser.pending_white is loaded with the      test=white of the ECO bench: a stripe at
+              fields, a level of 600 clamps the last   pending geometry, and u_residual.white_level   1023 whose last row is held by a
+              output rows of a stripe at 1023 that are only at the stripe start, which waits for      3,000-cycle output stall, with a GEOMETRY
+              still in the array or held by            output_idle. Both reset to 0 (read as 1023)    at 600 right behind its last ROW
+              m_axis_tready
+E2   high     The spare pools (16 SDFH, 2 clock gates, The change is built from cells of a fresh      ECO script and its instance report. Sign-
+              14 gates a pool) can't build the 10-bit  synthesis of the patched RTL, matched by       off equiv against the resynthesized
+              compare, select and zero decode (about   register names, with spare flip-flops where    patched RTL
+              62 gates), and the field crosses the die they serve and repeaters on the crossing nets
+              from west to east
+E3   medium   A spare clock gate has SE tied low and   SE is connected to scan_en, the gate is placed Sign-off clock slew and port skew, and the
+              hangs on no tree                         among its flip-flops and hung on the register  scan shift simulation, on the ECO's final
+                                                       tree, and no port register is used             views
+E4   high     After a fresh global route the detailed  The ECO round keeps every other net's wires    Rerouted net count and router violations
+              router took up every net of the routed   (incremental global route, unchanged cells     of the timing repair round and of the
+              database again                           locked, wires destroyed only on changed nets)  white level ECO
+E5   medium   A patch to the RTL alone leaves the      One patch each for the RTL, the model with its make eco-cases, and the bench of
+              model, the case generator, the cases and generator, the testbench and the documents,    signoff/dre_eco.toml (12 of 12 runs)
+              the interface specification at the       applied to a copy by make eco-src
+              frozen clamp, and no case writes a
+              nonzero field
+==== ======== ======================================== ============================================== ==========================================
+
+The state of each covering test of the late change is given in the
+following table.
+
+==== ===================================================================
+ID   Result
+==== ===================================================================
+E1   ``test=white`` passes on the patched RTL (``make eco-bench``, 12 of
+     12 runs). Not yet run on the ECO's final netlist
+E2   The ECO script takes 144 cells from the patched synthesis, reuses 21
+     spare cells under the new register names and removes 21, on run
+     12's routed database. Sign-off equiv on the ECO netlist has not been
+     run
+E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
+     register leaf net through a buffer, 6.6 ps from the register mean
+     (the script's estimate). Sign-off clocks has not been run on the ECO
+E4   The routed round rerouted only changed nets, with 0 violations at
+     the end: 4 nets in a trial on run 9, 62 nets in run 12, 82 and then
+     6 nets in run 13, 211 nets in the white level ECO on run 9
+E5   ``make eco-cases`` passes, and so does the bench of
+     ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================

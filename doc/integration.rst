@@ -17,40 +17,51 @@ are ``VDD`` and ``VSS``, fed from the block's M9 straps. Signal routing
 inside the block uses M1 to M7, so the SoC may route over it on M8 and M9
 only where the power grid allows.
 
+Two databases are handed over. The frozen database is the RTL of commit
+``b8aa56c`` as laid out by ``make``. The ECO database is the frozen one
+with the white level change of the specification's Section 11, made as an
+ECO with the outline, pins, pin order and macro placement unchanged. Both
+have the same pins, so the SoC floorplan takes either.
+
 2 Hand-off views
 ================
 
-``make handoff`` builds the views below from the routed database. None of
-them is committed. The views of run 9 (RTL of commit ``b8aa56c``) exist but
-are not signed off: its whole sign-off run failed on hold at FF, clock
-slew, one scan-out register's clock and signal slew, as listed in the
-sign-off pending list.
+``make handoff`` builds the views below for the frozen database in
+``build/dre/handoff`` and, after ``make eco``, for the ECO database in
+``build/eco/handoff``. None of them is committed. Which of them are signed
+off is stated in the README's status and in ``signoff/pending``.
 
 ================ ============================================================
 View             Content
 ================ ============================================================
 GDS              Layout of the block, streamed with the platform's layer map
 LEF              Abstract with pins, obstructions and the M9 supply straps
-Liberty          Timing model of the block at SS and at FF, each written in
-                 a session of its own
+Liberty          Timing model of the block at SS, TT and FF, each corner
+                 written in a session of its own and without the clock
+                 port's driving cell
 Netlist          Final Verilog netlist with scan and spare cells
-SPEF             Parasitics of the final layout
-SDC              ``constraints/dre_func.sdc`` and ``dre_shift.sdc``
+SPEF             Parasitics of the final layout, from the platform's single
+                 set of extraction rules, which serves every timing corner
+SDC              ``dre_func.sdc`` and ``dre_shift.sdc``, one for each mode
 Pin order        Pins by edge in the order of the layout
 ================ ============================================================
+
+Timing through the SRAM macros rests on their single typical view, derated
+in the constraints, so every figure that crosses a macro (the read paths,
+the macro clock offset, power and IR drop) is an estimate.
 
 3 Timing at the boundary
 ========================
 
 The port budgets are those of the specification, measured from the mean
 clock arrival at the block's registers, so the SoC must balance its clock
-to that mean, which is 381 ps after the ``clk`` pin at SS in run 9. The
-block leaves 490 ps inside for the west inputs, 302 ps for the east outputs
-and 443 ps for reset and scan. Every stream output is driven straight from
-a register near its edge, and every stream input reaches only the D inputs
-of registers, never a clock gate enable. In run 9 the ``scan_out`` pins are
-still driven straight from the last flip-flop of their chains, without a
-port buffer.
+to that mean. The block leaves 490 ps inside for the west inputs, 302 ps for
+the east outputs and 443 ps for reset and scan. Every stream output is
+driven straight from a register near its edge, and every stream input
+reaches only the D inputs of registers, never a clock gate enable. Every
+scan port meets the chains through a buffer of its own. The port registers
+are clocked within 47.15 ps (5% of the period) of the register mean, as the
+sign-off command's port skew check requires.
 
 4 Reset and start-up
 ====================
@@ -62,7 +73,21 @@ Software must send the WEIGHTS and SCALES packets of a set, then a GEOMETRY
 packet with the frame start bit, before the first ROW packet. The full
 sequence and every field are in *DRE interface*.
 
-5 Test
+5 White level
+=============
+
+In the ECO database the residual add clamps to a programmable white level
+instead of 1023. The level is bits 49:40 of the GEOMETRY header, and a value
+of 0 means 1023, so software that writes the field as 0 gets the frozen
+block's output exactly. The level is taken with the other GEOMETRY fields
+and takes effect when that geometry is applied, after the last output row
+of the stripe before it, so a stripe is never clamped at its successor's
+level. Reset sets the level to 0 (1023). Software that wants a level for a
+stripe writes it in that stripe's GEOMETRY packet, and every GEOMETRY packet
+must carry the level wanted, since a packet with the field at 0 returns the
+clamp to 1023.
+
+6 Test
 ======
 
 ``scan_en`` at 1 shifts 8 chains from ``scan_in[7:0]`` to
@@ -71,10 +96,11 @@ invert between flip-flops, since SDFH has only an inverted output. Every
 clock gate is transparent while ``scan_en`` is 1. The shift mode is timed
 at 5.0 ns.
 
-6 Spare cells and the late change
-=================================
+7 Spare cells
+=============
 
 Two pools of spare cells lie by the parser and by the residual unit. Their
-flip-flops are on the scan chains with D tied low, so a late change that
-uses them keeps the chain lengths. The programmable white level of the
-specification's Section 11 will be made as such a change.
+flip-flops are on the scan chains with D tied low, so a change that uses
+them keeps the chain lengths. The white level change takes its registers
+from these pools where they serve, as its instance report in ``runs/``
+lists.

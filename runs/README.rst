@@ -28,4 +28,6 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 8     b8aa56c   Routed       -9.8 ps    -0.04 ns   -20.3 ps 0        0     --          r05
 9     b8aa56c   GDS          -10.1 ps   -0.13 ns   -20.4 ps 0        0     11,351 um2  r05
 10    b8aa56c   Global route -71.8 ps   -1.60 ns   -13.1 ps 0        --    --          r05
+11    b8aa56c   Global route +5.2 ps    0          +15.0 ps 0        --    --          r06
+12    b8aa56c   GDS          +9.9 ps    0          +9.5 ps  0        0     --          r06
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
