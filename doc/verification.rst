@@ -106,27 +106,45 @@ No.   Mutant                                       Why no output changes
 111   Pass end decoded outside the drain state     Its conditions are true only in that state
 ===== ============================================ =============================================
 
-The netlist checks of the whole sign-off run of run 9 and the project's
+The netlist checks of the whole sign-off run of run 13 and the project's
 own scripts on its final netlist are given in the following table.
 
 =============================== ==============================================
-Check                           Result (run 9)
+Check                           Result (run 13)
 =============================== ==============================================
 gatesim                         22 of 22 runs pass on the synthesized and
                                 final netlists, from three random starts
                                 and from all ones
 equiv                           Final netlist equal to the synthesized one
                                 with ``scan_en`` low
-rtl                             Failed in the whole run: 1,775 of 10,606
-                                registers unmatched, all behind 172
-                                registers that synthesis merged or
-                                renamed. With those listed under
-                                ``[[retimed]]`` it passes in a run of its
-                                own, where 1,367 of 33,966 points rest on
-                                random cycles
+rtl                             Passes with the merged groups listed under
+                                ``[[retimed]]``, where 1,367 of 33,966
+                                points rest on random cycles
 Scan shift (own)                8 chains of 1,303 or 1,304 flip-flops traced
                                 and shifted, pass
 Four-state reset (own, Icarus)  No control output unknown after reset on the
                                 final netlist, pass
 =============================== ==============================================
 
+The rtl check pairs the copies of a register that synthesis merged only
+among the registers listed under ``[[retimed]]``, so each merged group is
+listed whole with its kept flip-flop. The 1,367 points behind them (mostly
+the products and accumulators of array columns 1 to 4) rest on random
+cycles, and four bits (``u_requant.g_stage_3[2].stored[41:40]`` and
+``g_stage_3[4].stored[41:40]`` in run 13) never changed in those cycles, so
+the proof is not complete. The RTL keeps one
+reset copy for each unit and one select copy for each column to keep the
+fan-out local, and synthesis merges them all.
+
+The white level change is verified on its patched RTL through
+``signoff/dre_eco.toml``. The bench's twelfth run, ``test=white``, drives
+levels of 0, 1, 600 and 1023, a stripe at 1023 whose last row is held by a
+3,000-cycle output stall with the next GEOMETRY at 600 right behind its
+last ROW, a reset between a GEOMETRY header and its application, and an
+access in the first cycle after reset. Its other eleven runs are the frozen
+cases with the field at 0. All twelve pass, coverage is 100% of lines and
+branches, and mutants score 28 of 30 and 17 of 20 in control logic. A
+second draw of mutants (seed 2) left six survivors, all in frozen logic
+(``dre_mac_array``, ``u_parser.row_complete`` and ``packet_more``,
+``u_requant.lane_load``, ``u_sequencer.fetch_start``), for which no test
+has been written yet.

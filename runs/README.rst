@@ -13,7 +13,9 @@ The RTL column gives the commit of the RTL. Run 5 is ``make ci`` on a clean
 clone of commit ``7d5d658`` with four threads, without Booth encoding and in
 the 454-row outline. Runs 7 to 9 were routed; their slack is the flow's own
 extraction, and run 9 was signed off whole (``signoff.csv``), where setup
-read +4.1 ps and hold at FF -20.4 ps. Run 9's cell area is sign-off's.
+read +4.1 ps and hold at FF -20.4 ps. Runs 12 and 13 were signed off
+whole, and run 13 gives SIGNOFF PASS (setup +24.1 ps, hold at FF +6.2 ps by
+sign-off's extraction). The cell areas of runs 9, 12 and 13 are sign-off's.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
 Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell area   Record
@@ -29,5 +31,6 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 9     b8aa56c   GDS          -10.1 ps   -0.13 ns   -20.4 ps 0        0     11,351 um2  r05
 10    b8aa56c   Global route -71.8 ps   -1.60 ns   -13.1 ps 0        --    --          r05
 11    b8aa56c   Global route +5.2 ps    0          +15.0 ps 0        --    --          r06
-12    b8aa56c   GDS          +9.9 ps    0          +9.5 ps  0        0     --          r06
+12    b8aa56c   GDS          +9.9 ps    0          +9.5 ps  0        0     11,364 um2  r06
+13    b8aa56c   GDS          +12.3 ps   0          +6.2 ps  0        0     11,366 um2  r06
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

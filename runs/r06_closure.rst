@@ -168,3 +168,19 @@ Hold at FF                          +9.5 ps        +6.2 ps
 Slew violations                     0              0
 Routed rounds, nets routed again    1, 62          2, 82 and 6
 =================================== ============== ==============
+
+Run 13 was signed off whole with ``signoff run signoff/dre.toml -j 10
+--record`` and an empty pending list. Its verdict is SIGNOFF PASS (28
+checks pass, 5 not applicable), with setup +24.1 ps at SS, hold +12.9, +10.5
+and +6.2 ps at SS, TT and FF, clock pin slew 50.6 ps at TT, 0 DRC
+violations, IR drop 1.58% and 50.2 mW, the last two estimates resting on the
+stated macro power. The project's own scripts pass on its final views, and
+the port registers lie between -24.3 and +28.4 ps of the register mean at
+SS. A first whole run of run 13 was stopped once the clocks check had passed,
+because the pending row for clock slew then failed as stale.
+
+Not done. Run 13 was built from run 9's synthesis, floorplan and global
+placement by ``make`` at eight threads, but the clean-checkout ``make
+signoff`` with ``build/`` empty has not been run on this flow. The tree
+stage's port-register step still accepts moves with high clock slew, which
+the routed round then buffers.
