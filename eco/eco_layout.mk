@@ -10,9 +10,9 @@ DRE_BUILD := $(ECO_ROOT)/build/eco
 include $(ECO_ROOT)/flow/flow.mk
 
 .DEFAULT_GOAL := eco-layout
-.PHONY: eco-rtl eco-synth eco-layout eco-gds
+.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv
 
-ECO_RTL   = $(ECO_ROOT)/build/eco_layout/src
+ECO_RTL    = $(ECO_ROOT)/build/eco_layout/src
 ECO_START ?= $(ECO_ROOT)/build/dre/final
 ECO_FINAL  = $(DRE_BUILD)/final
 
@@ -104,3 +104,10 @@ $(ECO_FINAL)/dre.gds: $(ECO_FINAL)/dre.odb
 	mv $(ECO_FINAL)/dre.new.gds $@
 
 eco-gds: $(ECO_FINAL)/dre.gds
+
+# ==============================================================================
+# Equivalence with the patched synthesis
+# ==============================================================================
+
+eco-equiv: $(ECO_FINAL)/dre.odb
+	cd $(ECO_ROOT) && signoff run signoff/dre_eco.toml --only equiv --out $(DRE_BUILD)/signoff_equiv -j $(THREADS)

@@ -135,14 +135,14 @@ reason = "the spares taken for the white level registers and their clock gate ca
 
 # The new netlist gives 117 cells (68 in the clamp and 49 in the register
 # cones), the 21 spares taken count again under their new names, and repair
-# adds 17 buffers on clock, setup and hold paths. The bound leaves room for
-# the repair on a later start database.
+# adds about 28 buffers on clock, setup and hold paths (166 cells in all on
+# the run 9 database). The bound leaves room for the repair on a later start.
 [[goal]]
 figure = "cells_added"
 max    = 180
 
 # Only the nets of the spliced cells, of the rewired pins and of the repair
-# buffers are routed again (235 on the run 9 database)
+# buffers are routed again (244 on the run 9 database)
 [[goal]]
 figure = "nets_rerouted"
 max    = 300

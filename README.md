@@ -14,7 +14,7 @@ array and 16 SRAM macros.
 ## Status
 
 The frozen block has been routed to GDS and signed off whole in run 13 of
-`runs/README.rst` (RTL of commit `b8aa56c`, flow of commit `9e7aa69`),
+`runs/README.rst` (RTL of commit `b8aa56c`, flow of commit `6171e1b`),
 built by `make` at eight threads from run 9's synthesis, floorplan and
 global placement. Its whole sign-off run (`signoff run signoff/dre.toml -j 10 --record`, both modes, SS, TT and FF) gives **SIGNOFF PASS** for `dre`, with `signoff/pending` empty, and the project's own scripts pass on its final views. Its figures are in `runs/signoff.csv`. A clean-checkout `make signoff` with `build/`
 empty has not been run on this flow yet, and its run is the release run.
@@ -23,8 +23,10 @@ The white level change of the specification's Section 11 is written as
 patches in `eco/` and as an ECO script on the routed database
 (`flow/eco_white_level.tcl`). Its patched RTL passes the testbench (12 of 12
 runs), coverage and mutants through `signoff/dre_eco.toml`. The ECO script
-has been run on run 9's routed database only, not yet on run 13's, and its
-sign-off run has not been made, so the ECO database is **not signed off**.
+has been run to a routed database (0 router violations) on run 9's
+database. Its run on run 13's database and the ECO's whole sign-off run
+have not been completed, so the ECO database is **not signed off**, and
+release 1.0 has not been made.
 
 The RTL is frozen at commit `b8aa56c`. The outline is fixed at a die of
 249.48 x 124.74 um (31,120.1 um2) and a core of 245.16 x 122.58 um, which
