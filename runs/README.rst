@@ -33,4 +33,5 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 11    b8aa56c   Global route +5.2 ps    0          +15.0 ps 0        --    --          r06
 12    b8aa56c   GDS          +9.9 ps    0          +9.5 ps  0        0     11,364 um2  r06
 13    b8aa56c   GDS          +12.3 ps   0          +6.2 ps  0        0     11,366 um2  r06
+ECO   patch     Splice       --         --         --       --       --    --          r07
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
