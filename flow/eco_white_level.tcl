@@ -1091,24 +1091,49 @@ utl::info FLW 81 "instance report: [dict get $counts added] added, [dict get $co
 
 eco_close
 
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the change did not touch (u_window on the run 12 start). Such nets
-# lose their wires too, and the route runs again.
+# The router can stop on a pin without an access point (DRT-1231), or end
+# with violations that its later passes leave, on nets that the change did
+# not touch (both on the run 12 start). The nets named there lose their
+# wires too, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable route_log {eco_route eco}} message]} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
-        utl::error FLW 87 "routing stopped: $message"
+    set stopped [catch {tee -variable route_log {eco_route eco}} message]
+    set nets {}
+    if {$stopped} {
+        if {$message ne "DRT-1231"} {
+            utl::error FLW 87 "routing stopped: $message"
+        }
+        set outcome "a pin without access"
+        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+            set cut  [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            lappend nets [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        }
+    } else {
+        set left [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+        if {$left eq {}} {
+            utl::error FLW 89 "no violation count in the router's output"
+        }
+        if {$left == 0} break
+        set outcome "$left violations"
+        set handle [open $reports/eco_drc.rpt]
+        foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        close $handle
     }
-    foreach {- pin} $pins {
-        set cut  [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        set net  [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    set nets [lsort -unique $nets]
+    if {$attempt == 4 || ![llength $nets]} {
+        utl::error FLW 87 "routing ended with $outcome after $attempt attempts"
+    }
+    foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        utl::info FLW 88 "no access point on $pin, [$net getName] routed again"
     }
+    utl::info FLW 88 "route attempt $attempt ended with $outcome, [llength $nets] nets routed again"
 }
 eco_fill
 
