@@ -135,8 +135,9 @@ place-report: $(DRE_BUILD)/reports/place_summary.txt
 # Floorplan and scan targets
 # ==============================================================================
 
+# CHECK_PLACED names a routed view to judge instead of the placement
 check-floorplan: $(DRE_BUILD)/3_4_place.odb
-	$(OPENROAD) -no_init -exit $(DRE_ROOT)/scripts/check_floorplan.tcl
+	$(if $(CHECK_PLACED),CHECK_PLACED=$(CHECK_PLACED)) $(OPENROAD) -no_init -exit $(DRE_ROOT)/scripts/check_floorplan.tcl
 
 # The case plants one fault of each kind, and every one must be reported
 FLOORPLAN_FAULTS = utilization macros keepouts pins scan chains

@@ -57,8 +57,15 @@ proc setting {file pattern} {
     return [lrange $found 1 end]
 }
 
+# The placed view is judged by default; the routed views of the frozen run
+# and of the ECO are judged the same way against the frozen floorplan
+set placed_path $build/3_4_place.odb
+if {[info exists ::env(CHECK_PLACED)]} {
+    set placed_path $::env(CHECK_PLACED)
+}
+puts "floorplan $build/2_5_scan_swap.odb, placement $placed_path"
 set floorplan_db [load $build/2_5_scan_swap.odb]
-set placed_db    [load $build/3_4_place.odb]
+set placed_db    [load $placed_path]
 set floorplan    [[$floorplan_db getChip] getBlock]
 set placed       [[$placed_db getChip] getBlock]
 set dbu          [$placed getDbUnitsPerMicron]
