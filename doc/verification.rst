@@ -57,7 +57,10 @@ Run                 Content
 ``gaps``            Random input gaps inside packets, a 2,500-cycle gap in
                     a ROW, extreme requantization words
 ``stripes``         A two-stripe frame with no input gaps (every row
-                    compared), two minimum stripes of one beat and 9 rows
+                    compared), two minimum stripes of one beat and 9 rows,
+                    and a stripe of 26 columns whose rows hold back their
+                    last beat 16 to 39 cycles, so that in one row the write
+                    of the last column waits for an L1 read of that column
 ``frames``          A set written during a stripe, frame start with and
                     without a new set, a partial WEIGHTS packet right behind
                     a frame-start GEOMETRY, a short SCALES, L4 ReLU
@@ -143,8 +146,59 @@ levels of 0, 1, 600 and 1023, a stripe at 1023 whose last row is held by a
 last ROW, a reset between a GEOMETRY header and its application, and an
 access in the first cycle after reset. Its other eleven runs are the frozen
 cases with the field at 0. All twelve pass, coverage is 100% of lines and
-branches, and mutants score 28 of 30 and 17 of 20 in control logic. A
-second draw of mutants (seed 2) left six survivors, all in frozen logic
-(``dre_mac_array``, ``u_parser.row_complete`` and ``packet_more``,
-``u_requant.lane_load``, ``u_sequencer.fetch_start``), for which no test
-has been written yet.
+branches, and mutants score 28 of 30 and 17 of 20 in control logic.
+
+A second draw of mutants (``--seed 2``) left survivors in frozen logic on
+both RTLs. The draw on the patched RTL takes the row end change twice (No.
+30 among all modules and No. 109 in control logic), and the draw on the
+frozen RTL once (No. 29). The held-back last beats of ``stripes`` were added
+for it, because no earlier run made the write of a row's last column wait.
+They add about 16,000 cycles to that run, and all runs of the seed 2 draw on
+the frozen RTL took 5.0 s of simulation together, against 3.9 s before.
+The scores of ``signoff run --only lock,design,bench,coverage,mutants``
+before the change (commit ``74ea7d3``) and after it (the working tree on top
+of ``74ea7d3``) are given in the following table, as caught among all
+modules and in control logic.
+
+=============== ============ ====================== ======================
+Draw            RTL          Before                 After
+=============== ============ ====================== ======================
+Default         Frozen       28 of 30, 17 of 20     28 of 30, 17 of 20
+Seed 2          Frozen       28 of 30, 17 of 20     29 of 30, 17 of 20
+Seed 2          Patched      28 of 30, 16 of 20     29 of 30, 17 of 20
+=============== ============ ====================== ======================
+
+The survivors of the second draw are listed in the following table. The row
+end change is now caught. The other four change nothing that an output can
+show, for the reasons given, so they are kept as listed misses.
+
+===== ============================================ =============================================
+No.   Mutant                                       Result
+===== ============================================ =============================================
+29    Row end decoded from the column alone        Caught by ``stripes``. The row ends while the
+                                                   write of its last column waits, so that column
+                                                   keeps an older row's luma
+6     Bit 7 of channel 3 forced into the fifth     The channel byte is used only in L2 and L3,
+      pixel column's L2 and L3 operand             where every byte that reaches a written pixel
+                                                   is an activation of 0 to 127. Columns past the
+                                                   layer width feed only pixels that are never
+                                                   written
+96    Lane words loaded in every cycle but the     Every extra load takes the words already held.
+      one after a layer change                     The new layer's words arrive one cycle later,
+                                                   and the first column of a pass needs them
+                                                   P + 14 cycles after that at the earliest
+99    Window fetch started for the schedules of    Those schedules run no layer. The fetched
+      rows 0 and 1                                 columns reach only the staging registers, which
+                                                   the first L1 pass fills again before its first
+                                                   tap. The fetch starts the cycle after a row is
+                                                   written, so the next row writes each column
+                                                   one cycle after its read at the earliest, and
+                                                   never waits
+104   ``packet_more`` loaded in every cycle, not   It is read only while a GEOMETRY waits for its
+      only from a header                           stripe end or bank swap. The input register
+                                                   then still holds that GEOMETRY header, because
+                                                   ``s_axis_tready`` falls right after it and the
+                                                   register loads only while ready or its skid
+                                                   entry is set. Only ``scan_en`` at 1 opens that
+                                                   register's clock gate otherwise
+===== ============================================ =============================================

@@ -130,7 +130,7 @@
  
  # ==============================================================================
  # Cases
-@@ -717,17 +740,106 @@
+@@ -730,17 +753,106 @@
      return case.finish()
  
  

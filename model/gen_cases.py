@@ -444,7 +444,7 @@ def case_gaps():
 
 
 def case_stripes():
-    case = Case("stripes", 104, "two-stripe frame without gaps, narrow and minimum stripes")
+    case = Case("stripes", 104, "two-stripe frame without gaps, narrow and minimum stripes, late last beats")
     frame = make_luma(case.rng, 15, 128 + 32)
     weights, scales = make_set(case.rng, frame)
     case.load_set(weights, scales)
@@ -457,6 +457,19 @@ def case_stripes():
     case.rows(make_luma(case.rng, 9, 14))
     case.packet(geometry_packet(1, 9, 0))
     case.rows(make_luma(case.rng, 9, 14))
+
+    # Each row holds back its last beat one cycle longer than the row before,
+    # so that in one row the write of column 25 meets the L1 read of that
+    # column and waits. At 26 columns that read is a fetch of its own. Where
+    # the last column shares a fetch with the one before, the write of that
+    # one waits instead.
+    case.packet(geometry_packet(3, 24, 0))
+    luma = make_luma(case.rng, 24, 26)
+    for y in range(24):
+        row = row_packet(case.rng, luma[y])
+        case.packet(row[:-1])
+        case.idle(16 + y)
+        case.packet(row[-1:])
     return case.finish()
 
 
