@@ -156,9 +156,9 @@ for it, because no earlier run made the write of a row's last column wait.
 They add about 16,000 cycles to that run, and all runs of the seed 2 draw on
 the frozen RTL took 5.0 s of simulation together, against 3.9 s before.
 The scores of ``signoff run --only lock,design,bench,coverage,mutants``
-before the change (commit ``74ea7d3``) and after it (the working tree on top
-of ``74ea7d3``) are given in the following table, as caught among all
-modules and in control logic.
+before the change (commit ``74ea7d3``) and after it (commit ``4c09351``)
+are given in the following table, as caught among all modules and in
+control logic.
 
 =============== ============ ====================== ======================
 Draw            RTL          Before                 After
