@@ -49,6 +49,9 @@ ECO_DIR = $(DRE_ROOT)/build/eco
 eco: final
 	$(MAKE) -f eco/eco_layout.mk THREADS=$(THREADS) eco-gds
 
+# make handoff builds the views of both databases
+handoff: eco-handoff
+
 eco-handoff: eco
 	@mkdir -p $(ECO_DIR)/handoff $(DRE_LOGS)
 	for corner in ss tt ff; do \

@@ -50,7 +50,36 @@ Timing through the SRAM macros rests on their single typical view, derated
 in the constraints, so every figure that crosses a macro (the read paths,
 the macro clock offset, power and IR drop) is an estimate.
 
-3 Timing at the boundary
+3 Clocking
+==========
+
+The block has one clock, ``clk``, with a period of 943 ps in the function
+mode and 5.0 ns in the shift mode. Its tree has 7 to 10 buffers between the
+port and each register, 131 clock gates and 1,077 leaf nets of 9.7 sinks on
+average. The SRAM clock pins hang on the register tree through buffers of
+their own. The insertion delays of the final database, from the project's
+clock report on the extracted parasitics, are given in the following table.
+The SoC must balance its clock to the mean arrival at the registers, since
+the port budgets are measured from it.
+
+=================================== ============ ============
+Figure                              SS           FF
+=================================== ============ ============
+Mean arrival at the registers       377.0 ps     223.1 ps
+Skew over all registers             151.1 ps     100.8 ps
+Port registers against the mean     -24.3 to     -14.3 to
+                                    +28.4 ps     +18.4 ps
+SRAM clock pins against the mean    -89.6 to     -54.6 to
+                                    +26.9 ps     +19.0 ps
+=================================== ============ ============
+
+The skew over all registers is large because the gated branches are built
+early or late on purpose, to meet setup and hold between units. The port
+registers, which the SoC sees, are held within the 47.15 ps of the
+specification. The plan's SRAM clock lead of about 100 ps is not reached (a
+mean of 20.5 ps ahead at SS), and the read paths meet timing without it.
+
+4 Timing at the boundary
 ========================
 
 The port budgets are those of the specification, measured from the mean
@@ -63,7 +92,7 @@ scan port meets the chains through a buffer of its own. The port registers
 are clocked within 47.15 ps (5% of the period) of the register mean, as the
 sign-off command's port skew check requires.
 
-4 Reset and start-up
+5 Reset and start-up
 ====================
 
 ``rst_n`` is synchronous and acts three cycles after it is sampled. It
@@ -73,7 +102,7 @@ Software must send the WEIGHTS and SCALES packets of a set, then a GEOMETRY
 packet with the frame start bit, before the first ROW packet. The full
 sequence and every field are in *DRE interface*.
 
-5 White level
+6 White level
 =============
 
 In the ECO database the residual add clamps to a programmable white level
@@ -87,7 +116,7 @@ stripe writes it in that stripe's GEOMETRY packet, and every GEOMETRY packet
 must carry the level wanted, since a packet with the field at 0 returns the
 clamp to 1023.
 
-6 Test
+7 Test
 ======
 
 ``scan_en`` at 1 shifts 8 chains from ``scan_in[7:0]`` to
@@ -96,7 +125,7 @@ invert between flip-flops, since SDFH has only an inverted output. Every
 clock gate is transparent while ``scan_en`` is 1. The shift mode is timed
 at 5.0 ns.
 
-7 Spare cells
+8 Spare cells
 =============
 
 Two pools of spare cells lie by the parser and by the residual unit. Their

@@ -440,6 +440,24 @@ puts [format "%9s %8s %8s %8s" nets least mean most]
 puts [format "%9d %8d %8.1f %8d" [llength $leaf_counts] [tcl::mathfunc::min {*}$leaf_counts] \
     [mean $leaf_counts] [tcl::mathfunc::max {*}$leaf_counts]]
 
+# SRAM clock pins, which the tree feeds ahead of the registers
+set macro_offsets {}
+dict for {pin sink} $sinks {
+    if {[lindex $sink 0] ne "macro"} continue
+    lappend macro_offsets [expr {[insertion [get_pins $pin]] - $register_mean}]
+}
+if {![llength $macro_offsets]} {
+    finish FAIL "the tree reaches no SRAM clock pin"
+}
+set macro_offsets [lsort -real $macro_offsets]
+
+puts ""
+puts "SRAM clock pins against the mean arrival of all registers"
+puts ""
+puts [format "%9s %8s %8s %8s" pins earliest mean latest]
+puts [format "%9d %+8.1f %+8.1f %+8.1f" [llength $macro_offsets] [lindex $macro_offsets 0] \
+    [mean $macro_offsets] [lindex $macro_offsets end]]
+
 set worst {}
 dict for {pin sink} $sinks {
     set kind [lindex $sink 0]
