@@ -39,6 +39,7 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core          [$block getCoreArea]
 set buffered      0
+set index         0
 foreach port [get_ports {scan_out[*]}] {
     set bterm  [$block findBTerm [get_full_name $port]]
     set net    [$bterm getNet]
@@ -46,8 +47,11 @@ foreach port [get_ports {scan_out[*]}] {
     if {$driver eq "NULL"} continue
     if {![[[$driver getInst] getMaster] isSequential]} continue
 
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$buffered]
-    set inner  [odb::dbNet_create $block scan_out_net_$buffered]
+    while {[$block findInst scan_out_buffer_$index] ne "NULL" || [$block findNet scan_out_net_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    set inner  [odb::dbNet_create $block scan_out_net_$index]
     set box    [$bterm getBBox]
     set x      [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$buffer_master getWidth]))}]
     $buffer setLocation $x [$core yMin]
@@ -59,6 +63,7 @@ foreach port [get_ports {scan_out[*]}] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
     incr buffered
+    incr index
 }
 utl::info FLW 42 "$buffered scan outputs buffered"
 
@@ -92,7 +97,10 @@ foreach pin [get_pins -hierarchical */CLK] {
         dict lappend slow_pins [[$iterm getNet] getName] [list $iterm $slew]
     }
 }
+# An earlier round's buffers keep their names, so each new one takes the
+# next free number
 set added 0
+set index 0
 dict for {net_name entries} $slow_pins {
     set net    [$block findNet $net_name]
     set groups {}
@@ -117,8 +125,11 @@ dict for {net_name entries} $slow_pins {
     }
     foreach group $groups {
         lassign $group gx gy members
-        set buffer [odb::dbInst_create $block $clock_buffer clock_slew_buffer_$added]
-        set local  [odb::dbNet_create $block clock_slew_net_$added]
+        while {[$block findInst clock_slew_buffer_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $clock_buffer clock_slew_buffer_$index]
+        set local  [odb::dbNet_create $block clock_slew_net_$index]
         $local setSigType CLOCK
         $buffer setLocation [expr {int($gx)}] [expr {int($gy)}]
         $buffer setPlacementStatus PLACED
@@ -131,6 +142,7 @@ dict for {net_name entries} $slow_pins {
             $iterm connect $local
         }
         incr added
+        incr index
         utl::info FLW 44 "[llength $members] clock pins on $net_name behind [$buffer getName]"
     }
 }

@@ -1086,63 +1086,40 @@ close $handle
 utl::info FLW 81 "instance report: [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts resized] resized, [dict get $counts reconnected] reconnected, [dict get $counts renamed] spares renamed"
 
 # ==============================================================================
-# Route and final views
+# Route
 # ==============================================================================
 
 eco_close
 
-# The router can stop on a pin without an access point (DRT-1231), or end
-# with violations that its later passes leave, on nets that the change did
-# not touch (both on the run 12 start). The nets named there lose their
-# wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-    set stopped [catch {tee -variable route_log {eco_route eco}} message]
-    set nets {}
-    if {$stopped} {
-        if {$message ne "DRT-1231"} {
-            utl::error FLW 87 "routing stopped: $message"
-        }
-        set outcome "a pin without access"
-        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-            set cut  [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-            lappend nets [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-        }
-    } else {
-        set left [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
-        if {$left eq {}} {
-            utl::error FLW 89 "no violation count in the router's output"
-        }
-        if {$left == 0} break
-        set outcome "$left violations"
-        set handle [open $reports/eco_drc.rpt]
-        foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend nets $net
-            }
-        }
-        close $handle
+# Route in full along the old guides. On run 13's database the incremental
+# route (only nets without wires routed, every other wire kept) stopped once
+# on a pin without access point (DRT-1231) on a net that the change did not
+# touch, and twice left 35 violations that none of the router's later passes
+# removed. Every signal wire is therefore destroyed and routed again along
+# its guide, which routed clean.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    set nets [lsort -unique $nets]
-    if {$attempt == 4 || ![llength $nets]} {
-        utl::error FLW 87 "routing ended with $outcome after $attempt attempts"
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::info FLW 88 "route attempt $attempt ended with $outcome, [llength $nets] nets routed again"
+}
+utl::info FLW 91 "$destroyed wires destroyed, every net routed again along its guide"
+
+if {[catch {tee -variable route_log {eco_route eco}} message]} {
+    utl::error FLW 87 "routing stopped: $message"
+}
+set left [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+if {$left eq {}} {
+    utl::error FLW 89 "no violation count in the router's output"
+}
+if {$left > 0} {
+    utl::warn FLW 92 "$left router violations left"
 }
 eco_fill
 
-file mkdir $build/final
-write_db      $build/final/dre.odb
-write_def     $build/final/dre.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final/dre.v
-write_sdc     $build/final/dre.sdc
-
+# The repair round reads the route and these parasitics
+write_db $build/6_1_route.odb
 eco_report eco
-file copy -force $build/eco.spef $build/final/dre.spef
 utl::info FLW 85 "white level ECO took [expr {[clock seconds] - $started}] s"
