@@ -47,6 +47,7 @@ proc cell_table {block} {
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $build/start/dre.odb
 set before [cell_table [[$start_db getChip] getBlock]]
+set block  [ord::get_db_block]
 set after  [cell_table $block]
 set dbu    [$block getDbUnitsPerMicron]
 
