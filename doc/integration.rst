@@ -27,8 +27,8 @@ have the same pins, so the SoC floorplan takes either.
 ================
 
 ``make handoff`` builds the views below for the frozen database in
-``build/dre/handoff`` and, after ``make eco``, for the ECO database in
-``build/eco/handoff``. None of them is committed. Which of them are signed
+``build/dre/handoff`` and for the ECO database in ``build/eco/handoff``.
+None of them is committed. Which of them are signed
 off is stated in the README's status and in ``signoff/pending``.
 
 ================ ============================================================
@@ -55,29 +55,30 @@ the macro clock offset, power and IR drop) is an estimate.
 
 The block has one clock, ``clk``, with a period of 943 ps in the function
 mode and 5.0 ns in the shift mode. Its tree has 7 to 10 buffers between the
-port and each register, 131 clock gates and 1,077 leaf nets of 9.7 sinks on
+port and each register, 131 clock gates and 1,078 leaf nets of 9.7 sinks on
 average. The SRAM clock pins hang on the register tree through buffers of
-their own. The insertion delays of the final database, from the project's
-clock report on the extracted parasitics, are given in the following table.
+their own. The insertion delays of the frozen database of the release run (run 14),
+from the project's clock report on the extracted parasitics, are given in
+the following table.
 The SoC must balance its clock to the mean arrival at the registers, since
 the port budgets are measured from it.
 
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
-Mean arrival at the registers       377.0 ps     223.1 ps
-Skew over all registers             151.1 ps     100.8 ps
-Port registers against the mean     -24.3 to     -14.3 to
-                                    +28.4 ps     +18.4 ps
-SRAM clock pins against the mean    -89.6 to     -54.6 to
-                                    +26.9 ps     +19.0 ps
+Mean arrival at the registers       376.4 ps     222.8 ps
+Skew over all registers             151.6 ps     101.4 ps
+Port registers against the mean     -23.6 to     -13.9 to
+                                    +27.2 ps     +17.5 ps
+SRAM clock pins against the mean    -89.4 to     -54.4 to
+                                    +26.8 ps     +19.1 ps
 =================================== ============ ============
 
 The skew over all registers is large because the gated branches are built
 early or late on purpose, to meet setup and hold between units. The port
 registers, which the SoC sees, are held within the 47.15 ps of the
 specification. The plan's SRAM clock lead of about 100 ps is not reached (a
-mean of 20.5 ps ahead at SS), and the read paths meet timing without it.
+mean of 20.4 ps ahead at SS), and the read paths meet timing without it.
 
 4 Timing at the boundary
 ========================
@@ -133,3 +134,24 @@ flip-flops are on the scan chains with D tied low, so a change that uses
 them keeps the chain lengths. The white level change takes its registers
 from these pools where they serve, as its instance report in ``runs/``
 lists.
+
+9 Power and IR drop
+===================
+
+The power of the frozen database on the bench's workload at TT and 943 ps
+is 50.2 mW, and the static IR drop is 1.58% of VDD (11.0 mV) and 1.21% on
+VSS, against the specification's 2% a rail (run 14, sign-off). The SRAM
+macros have no power view, so their power is the stated 25.0 mW and both
+figures are estimates. The ECO database adds about 150 cells and does not
+change these figures by more than the record's 2%.
+
+10 Sign-off state
+=================
+
+Both databases are judged by the ``signoff`` command with the same locked
+limits (``signoff/dre.toml`` and ``signoff/dre_eco.toml``). The state of
+each at release 1.0 is given in the README, and every item that is not
+met is a row of ``signoff/pending`` with its best figure and cause. Not
+judged by sign-off are the inside of the SRAM macros, which are black
+boxes in DRC and LVS and typical-only in timing, and 31,035 DRC markers in
+17 rules that stock blocks break too.

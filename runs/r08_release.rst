@@ -1,0 +1,95 @@
+.. ============================================================================
+.. r08_release.rst    Release run from a clean checkout
+.. ============================================================================
+
+==========================================
+R08 Release run from a clean checkout
+==========================================
+
+Run 14 is ``make signoff THREADS=8`` in a fresh clone of the repository,
+with ``build/`` empty, started at commit ``f3c0b72``. It rebuilt the frozen
+block from the RTL of commit ``b8aa56c`` to GDS, its hand-off views and
+the white level ECO, and each database was signed off whole.
+
+1 Course of the run
+===================
+
+The run did not go through in one piece. Its stages and the commits that
+they ran at are given in the following table.
+
+================================ ========== ==================================
+Stages                           Commit     Note
+================================ ========== ==================================
+Synthesis to detailed route      ``f3c0b72`` From ``build/`` empty, 02:23 to
+(5_2), extraction, first repair             04:24 UTC
+round (5_3)
+Second repair round (5_4)        ``f3c0b72`` Stopped: its clock buffer took the
+                                            name ``clock_slew_buffer_0`` of
+                                            the first round's
+First and second repair rounds,  ``bed7f60`` The clone fast-forwarded. Make
+final views, GDS, frozen                    redid every stage whose inputs'
+hand-off views                              content had changed (5_3 on)
+White level ECO and its views    ``54d4fe1`` The clone fast-forwarded again
+                                            before the ECO stages ran
+================================ ========== ==================================
+
+The commits after ``f3c0b72`` change the repair round's buffer names, the
+ECO stages, the clock report, the floorplan check's input, the ``stripes``
+case and documents. No input of synthesis, floorplan, placement, clock
+tree or routing changed, so make took those stages as they were.
+
+To finish inside the working day, the sign-off runs and the project's own
+checks were started by hand with the commands of the ``signoff`` target
+once each database's views existed, beside the ECO's own stages, instead
+of one after another inside ``make signoff``. They ran on the same views
+with the same commands.
+
+2 Repeatability
+===============
+
+Synthesis, floorplan, placement, the clock tree and global route of run 14
+gave the same log figures as run 13 (for example, after the tree
+``ss setup 6.4 hold 27.2``). The detailed route did not: its first pass
+left 16,265 violations against 16,220 in run 13, from the same inputs at
+the same eight threads, and the frozen database of run 14 therefore
+differs from run 13's. The cause was not found. Run 14 is the database
+that is released, and the ECO was made on it.
+
+3 Frozen database
+=================
+
+``signoff run signoff/dre.toml`` on run 14 gives SIGNOFF PASS for ``dre``
+(29 passed, 5 not applicable), and the record check finds every main
+figure within 2% of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 358 s
+   PASS  clocks       10 of 10 items passed, 951 s
+   PASS  drc          3 of 3 items passed, 1496 s
+           note: 31035 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  rtl          7 of 7 items passed, 1798 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS dre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks on its final views all pass: the four-state reset
+simulation (6,096 of 6,100 edges checked), the scan shift through 8 chains
+of 1,303 or 1,304 flip-flops, the SLVT share (24.88% of 79,390 cells), the
+port clock report at SS and FF, and the floorplan and scan check on the
+routed database.
+
+============================== =============== ===============
+Figure                         Run 13          Run 14
+============================== =============== ===============
+Setup at SS                    +24.1 ps        +25.3 ps
+Hold at SS, TT and FF          +12.9, +10.5,   +10.9, +8.6,
+                               +6.2 ps         +5.4 ps
+Clock pin slew at TT           50.6 ps         49.2 ps
+Port registers, SS (own)       -24.3..+28.4 ps -23.6..+27.2 ps
+IR drop, VDD                   1.58%           1.58%
+Power on the workload          50.2 mW         50.2 mW
+Cells, SLVT share              79,382, 24.88%  79,390, 24.88%
+============================== =============== ===============
+
+.. image:: img/r08_route.png
+   :width: 100%
