@@ -119,6 +119,7 @@ signoff: handoff
 	$(CHECKS) port-clock PORT_CLOCK_DB=$(DRE_FINAL)/dre.odb PORT_CLOCK_SPEF=$(DRE_FINAL)/dre.spef || status=1; \
 	$(MAKE) -C $(DRE_ROOT) check-floorplan CHECK_PLACED=$(DRE_FINAL)/dre.odb || status=1; \
 	$(MAKE) -C $(DRE_ROOT) eco-handoff || status=1; \
+	$(MAKE) -C $(DRE_ROOT) eco-src || status=1; \
 	signoff run $(DRE_ROOT)/signoff/dre_eco.toml --out $(DRE_ROOT)/build/signoff/eco -j $(THREADS) || status=1; \
 	$(CHECKS) xcheck XCHECK_NETLIST=$(ECO_DIR)/final/dre.v || status=1; \
 	$(CHECKS) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/dre.v || status=1; \
