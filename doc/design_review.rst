@@ -139,18 +139,27 @@ following table.
 ==== ===================================================================
 ID   Result
 ==== ===================================================================
-E1   ``test=white`` passes on the patched RTL (``make eco-bench``, 12 of
-     12 runs). Not yet run on the ECO's final netlist
-E2   The ECO script takes 144 cells from the patched synthesis, reuses 21
-     spare cells under the new register names and removes 21, on run
-     12's routed database. Sign-off equiv on the ECO netlist has not been
-     run
+E1   ``test=white`` passes on the patched RTL (12 of 12 runs), and the
+     sign-off gatesim runs every bench run on the ECO's final netlist
+     (run 14E: 24 of 24 runs pass from three random starts and from
+     all ones)
+E2   The ECO script takes 144 cells from the patched synthesis and
+     reuses 21 spares under the new register names. Sign-off equiv of
+     the final netlist against the resynthesized patched RTL passes
+     (run 14E)
 E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
-     register leaf net through a buffer, 6.6 ps from the register mean
-     (the script's estimate). Sign-off clocks has not been run on the ECO
-E4   The routed round rerouted only changed nets, with 0 violations at
-     the end: 4 nets in a trial on run 9, 62 nets in run 12, 82 and then
-     6 nets in run 13, 211 nets in the white level ECO on run 9
+     register leaf net through a buffer, 6.3 ps from the register mean
+     by the script's measure. Sign-off clocks (slew and port skew) and
+     the scan shift through 8 chains pass on the ECO (run 14E: clock
+     slew 47.8 ps at TT, port skew 27.6 ps at SS)
+E4   Open for the white level ECO. The incremental round rerouted only
+     changed nets with 0 violations in the frozen flow's repair rounds
+     (62 nets in run 12, 82 and 6 in run 13, 94 and 4 in run 14) and in
+     the ECO on run 9. On run 13's database the ECO's incremental route
+     kept 35 violations through every pass, so the ECO now routes every
+     net again along its old guide (30,393 nets rerouted in the trial on
+     run 13 and 29,940 in run 14E, against the goal of 300). Listed in
+     ``signoff/pending``
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================

@@ -155,3 +155,12 @@ met is a row of ``signoff/pending`` with its best figure and cause. Not
 judged by sign-off are the inside of the SRAM macros, which are black
 boxes in DRC and LVS and typical-only in timing, and 31,035 DRC markers in
 17 rules that stock blocks break too.
+
+The ECO database's SPEF names the new cells of the change (for example
+``u_residual/u_white_clamp/eco_115``) in a way that OpenROAD's timer does
+not match when it reads the SPEF on the database: 254 instance pins are
+reported as not found when its Liberty views are written, and those nets
+are timed from placement estimates there. The sign-off command extracts
+its own parasitics and is not affected. The cause has not been found, so
+the ECO database's Liberty views should be checked against the SoC's own
+timing of its netlist and SPEF before they are relied on.

@@ -15,7 +15,10 @@ the 454-row outline. Runs 7 to 9 were routed; their slack is the flow's own
 extraction, and run 9 was signed off whole (``signoff.csv``), where setup
 read +4.1 ps and hold at FF -20.4 ps. Runs 12 and 13 were signed off
 whole, and run 13 gives SIGNOFF PASS (setup +24.1 ps, hold at FF +6.2 ps by
-sign-off's extraction). The cell areas of runs 9, 12 and 13 are sign-off's.
+sign-off's extraction). The row ECO is the white level ECO on run 13's
+database, signed off whole as a trial. Run 14 is the release run, a clean
+``make signoff`` of both databases, and 14E its ECO. The cell areas of
+runs 9 on are sign-off's, and so is the slack of rows ECO, 14 and 14E.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
 Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell area   Record
@@ -33,5 +36,7 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 11    b8aa56c   Global route +5.2 ps    0          +15.0 ps 0        --    --          r06
 12    b8aa56c   GDS          +9.9 ps    0          +9.5 ps  0        0     11,364 um2  r06
 13    b8aa56c   GDS          +12.3 ps   0          +6.2 ps  0        0     11,366 um2  r06
-ECO   patch     Splice       --         --         --       --       --    --          r07
+ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,379 um2  r07
+14    b8aa56c   GDS          +25.3 ps   0          +5.4 ps  0        0     11,366 um2  r08
+14E   patch     GDS          +15.0 ps   0          +5.1 ps  0        0     11,380 um2  r08
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

@@ -89,3 +89,21 @@ start cell resized or moved. Its first lines are as follows.
    added        u_parser/eco_0790                            INVx1_ASAP7_75t_R    150.336  53.460
    added        u_parser/hold15116                           HB2xp67_ASAP7_75t_R  125.604  49.410
    reconnected  u_parser/pending_frame$_SDFF_PP0_            SDFHx1_ASAP7_75t_L   127.278  53.460  pins SI
+
+3 Sign-off
+==========
+
+The trial on run 13's database was signed off whole with
+``signoff/dre_eco.toml``. Every check passed but two: the goal of at most
+300 rerouted nets (30,393, since every net was routed again) and the
+record, which had no row for ``dre_eco`` yet. Setup read +15.0 ps and hold
++1.5 ps at FF, equiv against the resynthesized patched RTL and the
+[frozen] table (outline, pins, pin order and placement with the 42 spare
+and tie names excepted) passed. The release run made the ECO again on its
+own frozen database (run 14E in ``runs/r08_release.rst``), with SIGNOFF
+OPEN: every check passes but the goal of 300 rerouted nets (29,940).
+
+The route and the repair were not tried with the cells of the change
+spread out, nor with the rerouting of only the nets that the 35
+violations name, so the goal of 300 rerouted nets stays open in
+``signoff/pending``.

@@ -9,73 +9,90 @@ restored luma leaves six pixels a beat on another. The block is hardened
 flat in ASAP7 at 1.06 GHz (943 ps), with an 8 x 5 INT8 multiply-accumulate
 array and 16 SRAM macros.
 
-![Routed DRE, run 13](doc/img/dre_layout.png)
+![Routed DRE, run 14](doc/img/dre_layout.png)
 
-## Status
+## Release 1.0
 
-The frozen block has been routed to GDS and signed off whole in run 13 of
-`runs/README.rst` (RTL of commit `b8aa56c`, flow of commit `6171e1b`),
-built by `make` at eight threads from run 9's synthesis, floorplan and
-global placement. Its whole sign-off run (`signoff run signoff/dre.toml -j 10 --record`, both modes, SS, TT and FF) gives **SIGNOFF PASS** for `dre`, with `signoff/pending` empty, and the project's own scripts pass on its final views. Its figures are in `runs/signoff.csv`. A clean-checkout `make signoff` with `build/`
-empty has not been run on this flow yet, and its run is the release run.
+Release 1.0 is the commit of this README (tag `v1.0`). Its release run is run 14 of
+`runs/README.rst` (record `runs/r08_release.rst`): `make signoff
+THREADS=8` in a fresh clone with `build/` empty, which rebuilt the frozen
+block from RTL to GDS, its hand-off views and the white level ECO. The run
+stopped once in the second repair round and was continued after a fix that
+touches no earlier stage, its clone was moved forward to later commits
+before the ECO stages, and its sign-off runs and own checks were started by
+hand with the `signoff` target's commands. The record gives each step and
+its commit. The clone ended at commit `3fe7ea7`, and release 1.0 adds only
+the run's record, its `runs/signoff.csv` rows and `signoff/pending`.
 
-The white level change of the specification's Section 11 is written as
-patches in `eco/` and as an ECO script on the routed database
-(`flow/eco_white_level.tcl`). Its patched RTL passes the testbench (12 of 12
-runs), coverage and mutants through `signoff/dre_eco.toml`. The ECO script
-has been run to a routed database (0 router violations) on run 9's
-database. Its run on run 13's database and the ECO's whole sign-off run
-have not been completed, so the ECO database is **not signed off**, and
-release 1.0 has not been made.
+| Database | Sign-off | Own checks | State |
+|---|---|---|---|
+| Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF PASS** (29 passed, 5 N/A) | all pass | signed off |
+| ECO (`dre_eco`, white level change) | **SIGNOFF OPEN** (28 passed, goals open, 5 N/A) | all pass but the port clock report | **not signed off** |
+
+The ECO database is not signed off. Its one open item, in
+`signoff/pending`, is the ECO's own goal of at most 300 rerouted nets:
+29,940 nets were rerouted, because the incremental route left 35 router
+violations on run 13's database that none of its passes removed, and the
+ECO now routes every net again along its old guide (`runs/r07_white_level_eco.rst`).
+Every limit of the specification passes on it. The project's port clock
+report fails on its views, because OpenROAD's timer does not match the new
+cells' names in the ECO's SPEF (254 pins not found), and the ECO's Liberty
+views carry the same fault (`doc/integration.rst`, Section 10). The
+sign-off command's own clock checks, on its own extraction, pass.
 
 The RTL is frozen at commit `b8aa56c`. The outline is fixed at a die of
 249.48 x 124.74 um (31,120.1 um2) and a core of 245.16 x 122.58 um, which
-the frozen netlist fills to 53.07% on the floorplan database.
+the frozen netlist fills to 53.07% on the floorplan database. The white
+level change of the specification's Section 11 is kept as patches in `eco/`
+and made by `flow/eco_white_level.tcl` on the routed frozen database.
 
-The checks of run 13 are given in the following table.
+The checks of run 14 are given in the following table for both databases.
 
-| Class | Checks | Result |
-|---|---|---|
-| Function | lock, design, bench, coverage, mutants, gatesim, goals | pass |
-| Logic | size, structure, crossings, equiv, rtl | pass |
-| Layout | placement, macros, grid, routing, power, ir | pass |
-| Decks | drc, lvs | pass |
-| Timing | corners, parasitics, sdc, constrained, exceptions, slack, clocks, electrical | pass |
-| Not applicable | frozen, antenna, rebuilt, levels, faults | the kit has no antenna rules, and nothing is frozen or rebuilt at this level |
+| Class | Checks | Frozen | ECO |
+|---|---|---|---|
+| Function | lock, design, bench, coverage, mutants, gatesim, goals | pass | pass, but the goal nets_rerouted (open) |
+| Logic | size, structure, crossings, equiv, rtl, frozen | pass (frozen N/A) | pass |
+| Layout | placement, macros, grid, routing, power, ir | pass | pass |
+| Decks | drc, lvs | pass | pass |
+| Timing | corners, parasitics, sdc, constrained, exceptions, slack, clocks, electrical | pass | pass |
+| Project | record | pass | written by this run (`--record`) |
+| Not applicable | antenna, rebuilt, levels, faults | the kit has no antenna rules, and nothing is rebuilt | same |
 
 ## Targets and results
 
-Each target of the specification is given below with the latest measured
-figure and the run that gave it. Run numbers refer to `runs/README.rst`.
+Each target of the specification is given below with the figures of run
+14, the release run. Figures that rest on the SRAMs' typical-only views
+(timing through a macro, power, IR) are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +24.1 ps | run 13, sign-off |
-| Hold at SS, TT and FF | 0 ps | +12.9, +10.5 and +6.2 ps | run 13, sign-off |
-| Clock pin slew at TT | 60 ps | 50.6 ps | run 13, sign-off |
-| Port registers against the register mean | 47.15 ps | -24.3 to +28.4 ps at SS, -14.3 to +18.4 ps at FF | run 13, own script |
-| Signal slew | 320 ps | no pin over | run 13, sign-off |
-| Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | `test=workload` |
-| Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | R01 |
-| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 79,382 placed | run 13, sign-off |
-| Starting utilization | 53% | 53.07% | floorplan check |
-| Outline | 2:1 rectangle, fixed at freeze | die 249.48 x 124.74 um (31,120.1 um2) | run 13, sign-off goal |
-| SLVT share | at most 32% | 24.88% of 79,382 cells | run 13, own script |
-| Global route overflow | none | 0 | run 12 (run 13 shares its routes) |
-| Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 router violations | run 13 |
-| Static IR drop | 2% a rail | 1.58% (11.0 mV), an estimate resting on the stated macro power | run 13, sign-off |
-| Power on the workload | no limit, input to the IR check | 50.2 mW (25.0 mW of macros), an estimate resting on the stated macro power | run 13, sign-off |
-| DRC and LVS | clean | pass. 31,063 markers in rules that stock blocks break too are not judged | run 13, sign-off |
-| Testbench | every run passes | 11 of 11 (12 of 12 on the ECO's patched RTL) | sign-off bench |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Target | Limit | Frozen (run 14) | ECO (run 14) | Source |
+|---|---|---|---|---|
+| Clock, setup at SS with OCV | 943 ps | +25.3 ps | +15.0 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +10.9, +8.6 and +5.4 ps | +25.5, +15.6 and +5.1 ps | sign-off |
+| Clock pin slew at TT | 60 ps | 49.2 ps | 47.8 ps | sign-off |
+| Port registers against the register mean | 47.15 ps | -23.6 to +27.2 ps at SS, -13.9 to +17.5 ps at FF | not measured (own report fails); sign-off's port skew 27.6 ps at SS | own script |
+| Signal slew | 320 ps | 282.5 ps at SS | 285.4 ps at SS | sign-off |
+| Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | 34.53 | `test=workload` |
+| Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | 40 | R01 |
+| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 79,390 placed | 69,653 synthesized, 79,523 placed | sign-off, own script |
+| Starting utilization | 53% | 53.07% | unchanged | floorplan check |
+| Outline | 2:1 rectangle, fixed at freeze | die 249.48 x 124.74 um (31,120.1 um2) | unchanged | sign-off goal |
+| SLVT share | at most 32% | 24.88% | 24.92% | own script |
+| Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 router violations | as planned, 0 router violations | flow, sign-off routing |
+| Static IR drop | 2% a rail | 1.58% (11.0 mV) | 1.58% (11.0 mV) | sign-off |
+| Power on the workload | no limit, input to the IR check | 50.2 mW (25.0 mW of macros) | 50.2 mW (25.0 mW of macros) | sign-off |
+| DRC and LVS | clean | pass. 31,035 markers in 17 rules that stock blocks break too are not judged | pass. 30,998 markers in the same rules are not judged | sign-off |
+| Testbench | every run passes | 11 of 11 | 12 of 12 | sign-off bench |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| ECO cells added | at most 180 (own goal) | -- | 175 | sign-off goal |
+| ECO nets rerouted | at most 300 (own goal) | -- | 29,940 (missed, pending) | sign-off goal |
 
-The project's own checks on run 13's final views pass: the scan shift
-through all 8 chains, the four-state reset simulation in Icarus, the SLVT
-share, the floorplan and scan check, and the port clock report. The rtl
-check passes with the merged register groups listed under `[[retimed]]`,
-where 1,367 of 33,966 compare points rest on random cycles, so that proof
-is partial (`doc/verification.rst`).
+The rtl check passes with the merged register groups listed under
+`[[retimed]]`, where 1,367 of 33,966 compare points rest on random cycles,
+so that proof is partial (`doc/verification.rst`). The detailed route of
+run 14 did not repeat run 13's from the same inputs at the same thread
+count, so the frozen database is repeatable up to global route only
+(`runs/r08_release.rst`).
 
 ## Documents
 
@@ -104,16 +121,17 @@ coverage and mutants through `signoff run --only`, takes the design through
 synthesis, floorplan and placement, runs `signoff run --early` on the placed
 database, and holds the placed design to the floorplan and scan targets with
 the project's own checks. CI gives the mutants four threads and the
-placement eleven (`make ci THREADS=11`), and a clean clone of commit
-`4aef048` passed `.ci/run` in about 27 minutes on a loaded machine.
+placement eleven (`make ci THREADS=11`). CI passed in 1,267 s (21
+minutes) on the landing of commit `365a71f`.
 
 | Target | Result |
 |---|---|
 | `make bench` | Testbench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitching, placement |
-| `make cts global-route route repair final gds handoff` | Clock tree, routing, the two repair rounds on the routed database, fill, GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order), each stage from the last |
-| `make eco eco-handoff` | The white level ECO on the frozen routed database (`eco/eco_layout.mk`), its GDS and its hand-off views |
+| `make cts global-route route repair final gds` | Clock tree, routing, the two repair rounds on the routed database, fill and GDS, each stage from the last |
+| `make handoff` | The hand-off views of both databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order), the ECO included |
+| `make eco eco-handoff` | The white level ECO on the frozen routed database (`eco/eco_layout.mk`: splice, full route along the old guides, one repair round, final views and instance report), its GDS and its hand-off views |
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8), so runs repeat exactly. The frozen database of run 13 was built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to global route repeats exactly, and the detailed route did not (run 14 against run 13). Release 1.0 was built at eight threads.
