@@ -13,7 +13,7 @@ array and 16 SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is the commit of this README (tag `v1.0`). Its release run is run 14 of
+Release 1.0 is commit `7bdeaac` (tag `v1.0`). Its release run is run 14 of
 `runs/README.rst` (record `runs/r08_release.rst`): `make signoff
 THREADS=8` in a fresh clone with `build/` empty, which rebuilt the frozen
 block from RTL to GDS, its hand-off views and the white level ECO. The run
