@@ -16,8 +16,10 @@ extraction, and run 9 was signed off whole (``signoff.csv``), where setup
 read +4.1 ps and hold at FF -20.4 ps. Runs 12 and 13 were signed off
 whole, and run 13 gives SIGNOFF PASS (setup +24.1 ps, hold at FF +6.2 ps by
 sign-off's extraction). The row ECO is the white level ECO on run 13's
-database, signed off whole as a trial. Run 14 is the release run, a clean
-``make signoff`` of both databases, and 14E its ECO. The cell areas of
+database, signed off whole as a trial. Run 14 is the first release run, a clean
+``make signoff`` of both databases, and 14E its ECO. Run 15 (and 15E)
+repeats it as one uninterrupted ``make signoff`` from a fresh clone of
+``72685b2`` on an empty machine, and gave the same figures. The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO, 14 and 14E.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -39,4 +41,6 @@ Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell 
 ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,379 um2  r07
 14    b8aa56c   GDS          +25.3 ps   0          +5.4 ps  0        0     11,366 um2  r08
 14E   patch     GDS          +15.0 ps   0          +5.1 ps  0        0     11,380 um2  r08
+15    b8aa56c   GDS          +25.3 ps   0          +5.4 ps  0        0     11,366 um2  r09
+15E   patch     GDS          +15.0 ps   0          +5.1 ps  0        0     11,380 um2  r09
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

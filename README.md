@@ -24,6 +24,13 @@ hand with the `signoff` target's commands. The record gives each step and
 its commit. The clone ended at commit `3fe7ea7`, and release 1.0 adds only
 the run's record, its `runs/signoff.csv` rows and `signoff/pending`.
 
+Run 15 (`runs/r09_release_rerun.rst`) is the release procedure without a
+deviation: one `make signoff THREADS=8` in a fresh clone of commit
+`72685b2` (release 1.0 plus this README's naming of its commit, no flow
+change) with `build/` absent, on a machine with no earlier build, 2 h 45
+min, nothing started by hand. It gave run 14's figures exactly, for both
+databases, and the table below holds for both runs.
+
 | Database | Sign-off | Own checks | State |
 |---|---|---|---|
 | Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF PASS** (29 passed, 5 N/A) | all pass | signed off |
@@ -35,9 +42,12 @@ The ECO database is not signed off. Its one open item, in
 violations on run 13's database that none of its passes removed, and the
 ECO now routes every net again along its old guide (`runs/r07_white_level_eco.rst`).
 Every limit of the specification passes on it. The project's port clock
-report fails on its views, because OpenROAD's timer does not match the new
-cells' names in the ECO's SPEF (254 pins not found), and the ECO's Liberty
-views carry the same fault (`doc/integration.rst`, Section 10). The
+report fails on its views, because OpenROAD's timer does not find the new
+cells in the ECO's SPEF (254 pins not found): the ECO names them under
+module levels (`u_residual/u_white_clamp`, `u_residual/u_white_gate`) that
+the frozen database has no module instance for, and `read_spef` walks
+paths through module instances (`runs/r09_release_rerun.rst`). The ECO's
+Liberty views carry the same fault (`doc/integration.rst`, Section 10). The
 sign-off command's own clock checks, on its own extraction, pass.
 
 The RTL is frozen at commit `b8aa56c`. The outline is fixed at a die of
