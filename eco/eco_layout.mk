@@ -68,17 +68,26 @@ $(DRE_STAMPS)/eco_layout.hash: $(DRE_STAMPS)/eco_start.hash $(DRE_STAMPS)/eco_sy
 	    $(ECO_ROOT)/flow/backend_setup.tcl $(ECO_ROOT)/constraints/dre_flow.sdc $(ECO_ROOT)/constraints/dre_func.sdc \
 	    $(DRE_STAMPS)/eco_start.hash $(DRE_STAMPS)/eco_synth.hash)
 
-$(DRE_BUILD)/6_1_route.odb: $(DRE_STAMPS)/eco_layout.hash | $(DRE_BUILD)/dre/1_synth.v
+$(DRE_BUILD)/6_0_edit.odb: $(DRE_STAMPS)/eco_layout.hash | $(DRE_BUILD)/dre/1_synth.v
 	@mkdir -p $(DRE_LOGS) $(DRE_BUILD)/start
 	cp $(ECO_START)/dre.odb $(ECO_START)/dre.spef $(DRE_BUILD)/start/
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) $(ECO_ROOT)/flow/eco_white_level.tcl \
 	    > $(DRE_LOGS)/eco_white_level.log 2>&1 || (tail -20 $(DRE_LOGS)/eco_white_level.log; exit 1)
 
+# The route of the touched nets (eco_route.tcl says how), fill and extraction
+$(DRE_STAMPS)/eco_route.hash: $(DRE_STAMPS)/eco_layout.hash FORCE
+	$(call content_stamp,$@,$(ECO_ROOT)/flow/eco_route.tcl $(ECO_ROOT)/flow/eco_round.tcl \
+	    $(ECO_ROOT)/flow/backend_setup.tcl $(DRE_STAMPS)/eco_layout.hash)
+
+$(DRE_BUILD)/6_1_route.odb: $(DRE_STAMPS)/eco_route.hash | $(DRE_BUILD)/6_0_edit.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) $(ECO_ROOT)/flow/eco_route.tcl \
+	    > $(DRE_LOGS)/eco_route.log 2>&1 || (tail -20 $(DRE_LOGS)/eco_route.log; exit 1)
+
 # One repair round of the frozen flow on the extracted wires of the route,
 # for the hold that the full route moves
-$(DRE_STAMPS)/eco_repair.hash: $(DRE_STAMPS)/eco_layout.hash FORCE
+$(DRE_STAMPS)/eco_repair.hash: $(DRE_STAMPS)/eco_route.hash FORCE
 	$(call content_stamp,$@,$(ECO_ROOT)/flow/eco_repair.tcl $(ECO_ROOT)/flow/eco_round.tcl \
-	    $(ECO_ROOT)/flow/backend_setup.tcl $(DRE_STAMPS)/eco_layout.hash)
+	    $(ECO_ROOT)/flow/backend_setup.tcl $(DRE_STAMPS)/eco_route.hash)
 
 $(DRE_BUILD)/6_2_repair.odb: $(DRE_STAMPS)/eco_repair.hash | $(DRE_BUILD)/6_1_route.odb
 	DRE_ECO_INPUT=6_1_route.odb DRE_ECO_OUTPUT=6_2_repair.odb DRE_ECO_SPEF=$(DRE_BUILD)/eco.spef \

@@ -1,5 +1,6 @@
 # ==============================================================================
 # eco_white_level.tcl    White level clamp spliced into the routed database
+#                        (edit stage: writes 6_0_edit.odb, unrouted where it changed)
 # ==============================================================================
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
@@ -213,13 +214,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc unit_module {path} {
-    set unit [lindex [split $path /] 0]
-    set modinst [odb::dbBlock_findModInst [ord::get_db_block] $unit]
-    if {$modinst eq "NULL"} {
-        utl::error FLW 62 "no module instance $unit in the database"
+# Module of the database for an instance path. The timer finds a cell by
+# walking the path through module instances, so a level that the patched
+# RTL adds (u_white_clamp, u_white_gate) gets a module instance of its own,
+# named as synthesis names them; without one, read_spef can't find the
+# cells below it (STA-1648) and their nets lose their parasitics.
+proc path_module {path} {
+    set block  [ord::get_db_block]
+    set module [$block getTopModule]
+    set walked {}
+    foreach part [split $path /] {
+        if {$part eq {}} continue
+        lappend walked $part
+        set modinst [$module findModInst $part]
+        if {$modinst eq "NULL"} {
+            if {[llength $walked] == 1} {
+                utl::error FLW 62 "no module instance $part in the database"
+            }
+            set name [dict get [module_at [join $walked /]] name]
+            set modinst [odb::dbModInst_create $module [odb::dbModule_create $block $name] $part]
+            utl::info FLW 95 "module instance [join $walked /] ($name) created"
+        }
+        set module [$modinst getMaster]
     }
-    return [$modinst getMaster]
+    return $module
 }
 
 proc microns {location} {
@@ -514,7 +532,7 @@ proc realize {path bit} {
     if {[$block findInst $name] ne "NULL"} {
         utl::error FLW 73 "instance $name exists already"
     }
-    set inst [odb::dbInst_create $block $lib_master $name 0 [unit_module $path]]
+    set inst [odb::dbInst_create $block $lib_master $name 0 [path_module $path]]
     lappend added $inst
     set inputs {}
     dict for {cell_pin bits} $pins {
@@ -579,7 +597,8 @@ proc clock_arrival {pin_name} {
 
 proc clock_buffer {name net location} {
     global block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name 0 \
+        [path_module [join [lrange [split $name /] 0 end-1] /]]]
     set out  [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     attach [$inst findITerm A] $net
@@ -650,6 +669,7 @@ set gate [lindex [lsort -integer -index 0 $gates] 0 1]
 dict set renamed u_residual/u_white_gate/u_icg [$gate getName]
 $gate rename u_residual/u_white_gate/u_icg
 $gate setDoNotTouch 0
+[path_module u_residual/u_white_gate] addInst $gate
 $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
 $gate setLocation {*}$white_centre
 $gate setPlacementStatus PLACED
@@ -687,7 +707,7 @@ while {[llength $frontier]} {
 # The prediction adds the delay through the gate from a first hook-up each
 # way, and the four best are measured. Nets with one sink are skipped: they
 # are delay chains or the own taps of port registers.
-set gate_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] u_residual/white_clock_buffer]
+set gate_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] u_residual/white_clock_buffer 0 [path_module u_residual]]
 set gate_buffer_net [odb::dbNet_create $block u_residual/white_clock_buffer_net]
 $gate_buffer_net setSigType CLOCK
 $gate_buffer setLocation {*}$white_centre
@@ -1086,40 +1106,11 @@ close $handle
 utl::info FLW 81 "instance report: [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts resized] resized, [dict get $counts reconnected] reconnected, [dict get $counts renamed] spares renamed"
 
 # ==============================================================================
-# Route
+# Edited database
 # ==============================================================================
 
+# The touched nets lose their wires and get new guides. The route is a stage
+# of its own (eco_route.tcl), which starts from this database.
 eco_close
-
-# Route in full along the old guides. On run 13's database the incremental
-# route (only nets without wires routed, every other wire kept) stopped once
-# on a pin without access point (DRT-1231) on a net that the change did not
-# touch, and twice left 35 violations that none of the router's later passes
-# removed. Every signal wire is therefore destroyed and routed again along
-# its guide, which routed clean.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-utl::info FLW 91 "$destroyed wires destroyed, every net routed again along its guide"
-
-if {[catch {tee -variable route_log {eco_route eco}} message]} {
-    utl::error FLW 87 "routing stopped: $message"
-}
-set left [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
-if {$left eq {}} {
-    utl::error FLW 89 "no violation count in the router's output"
-}
-if {$left > 0} {
-    utl::warn FLW 92 "$left router violations left"
-}
-eco_fill
-
-# The repair round reads the route and these parasitics
-write_db $build/6_1_route.odb
-eco_report eco
-utl::info FLW 85 "white level ECO took [expr {[clock seconds] - $started}] s"
+write_db $build/6_0_edit.odb
+utl::info FLW 85 "white level edit took [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,287 @@
+# ==============================================================================
+# eco_route.tcl    Route stage of the white level ECO
+# ==============================================================================
+
+# Starts from the edited database (6_0_edit.odb), in which the nets that the
+# change touched have no wires and new guides, and every other net keeps its
+# frozen wires. Writes 6_1_route.odb and the extracted parasitics eco.spef,
+# which the repair round reads.
+#
+# DRE_ECO_ROUTE chooses how:
+#   held   every net that keeps its wire is held: its wire is set aside and
+#          its shapes stand in as special wiring, which the router neither
+#          moves nor reroutes, and only the touched nets are routed. A held
+#          net that a violation names is released (it loses its wire and is
+#          routed too), and the route runs again, up to four attempts. The
+#          held wires then go back to their nets unchanged. If violations
+#          are left, the route falls back to full.
+#   full   every signal wire is destroyed and routed again along its old
+#          guide. This routes clean, but every net is rerouted.
+#
+# Routing only the touched nets and keeping every other wire in the router
+# (the router's incremental mode) did not converge on this splice: the
+# router moved untouched nets around the new ones and kept 35 violations
+# through 60 passes, whether the nets that they named were routed again or
+# not. Holding the untouched wires, as the ECO notes of 'signoff help
+# closing' describe, left 5 in the first attempt.
+source $::env(DRE_ROOT)/flow/backend_setup.tcl
+source $root/flow/eco_round.tcl
+
+set mode held
+if {[info exists ::env(DRE_ECO_ROUTE)] && $::env(DRE_ECO_ROUTE) ne ""} {
+    set mode $::env(DRE_ECO_ROUTE)
+}
+if {$mode ni {held full}} {
+    utl::error FLW 100 "unknown route mode '$mode': held or full"
+}
+
+set started [clock seconds]
+open_stage 6_0_edit.odb 1
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc signal_net {net} {
+    return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![signal_net $net] || [$net getTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Database object of a name as the router prints it, which may escape
+# brackets and slashes that the database name does not
+proc find_named {kind name} {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set object [[ord::get_db_block] find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+# Nets that the violations of a router report name
+proc violation_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 107 "the router wrote no report $report"
+    }
+    set handle [open $report]
+    set text   [read $handle]
+    close $handle
+    set count [llength [regexp -all -inline {violation type:} $text]]
+    set names {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [find_named Net $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 112 "no net $name in the database"
+        }
+        lappend names [$net getName]
+    }
+    return [list $count [lsort -unique $names]]
+}
+
+# The router's passes, and the violations at the end; an empty count when it
+# stopped on a pin without access point (DRT-1231), with the pins' nets
+proc route_passes {tag iterations} {
+    set options {}
+    if {$iterations > 0} {
+        set options [list -droute_end_iter $iterations]
+    }
+    file delete -force $::reports/${tag}_drc.rpt
+    set command [list detailed_route -output_drc $::reports/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$options]
+    set stopped [catch {tee -variable route_log $command} message]
+    if {$stopped} {
+        if {![regexp {DRT-1231} "$message $route_log"]} {
+            utl::error FLW 87 "routing stopped: $message"
+        }
+        set names {}
+        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+            set cut  [string last / $pin]
+            set inst [find_named Inst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 102 "no instance for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+            if {$net ne "NULL"} {
+                lappend names [$net getName]
+            }
+        }
+        if {![llength $names]} {
+            utl::error FLW 103 "DRT-1231 without a pin named in the router's output"
+        }
+        return [list {} $names]
+    }
+    set left [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+    if {$left eq {}} {
+        utl::error FLW 89 "no violation count in the router's output"
+    }
+    lassign [violation_nets $::reports/${tag}_drc.rpt] counted names
+    if {$counted != $left} {
+        utl::error FLW 109 "the router counted $left violations and its report $counted"
+    }
+    return [list $left $names]
+}
+
+# Every signal wire is destroyed and routed again along its guide
+proc route_full {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![signal_net $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    utl::info FLW 91 "$destroyed wires destroyed, every net routed again along its guide"
+    lassign [route_passes eco 0] left
+    if {$left eq {}} {
+        utl::error FLW 105 "the route ended on a pin without access"
+    }
+    return $left
+}
+
+# ==============================================================================
+# Held nets
+# ==============================================================================
+
+# Each held net: its wire, its special wiring and its guides
+set held [dict create]
+
+proc hold_nets {} {
+    global held
+    set itr  [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set part [odb::dbWirePathShape]
+    set shapes 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![signal_net $net]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $part]} {
+                set shape [odb::dbWirePathShape_shape_get $part]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        $net clearGuides
+        $wire detach
+        $net setSpecial
+        # The router gives the pins of special nets no access point, and
+        # stopped with a crash while it wrote the access points back where
+        # their pins kept the frozen ones; the next route computes them anew
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        dict set held [$net getName] [list $wire $swire $guides]
+    }
+    utl::info FLW 110 "[dict size $held] nets held ($shapes shapes)"
+}
+
+# The net leaves the hold, with its guides; with keep 1 it gets its wire
+# back, else it is routed again
+proc release_net {name keep} {
+    global held
+    lassign [dict get $held $name] wire swire guides
+    set net [[ord::get_db_block] findNet $name]
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach guide $guides {
+        lassign $guide layer via_layer box congested to_term jumper
+        set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $made setIsConnectedToTerm $to_term
+        $made setIsJumper $jumper
+    }
+    if {$keep} {
+        $wire attach $net
+    } else {
+        odb::dbWire_destroy $wire
+    }
+    dict unset held $name
+}
+
+# ==============================================================================
+# Route
+# ==============================================================================
+
+set wireless [unrouted_nets]
+utl::info FLW 101 "route mode $mode, [llength $wireless] nets without wires"
+
+if {$mode eq "full"} {
+    set left [route_full]
+} else {
+    hold_nets
+    set released {}
+    set attempts 4
+    for {set attempt 1} {1} {incr attempt} {
+        lassign [route_passes eco 10] left names
+        if {$left eq "0"} break
+        set outcome [expr {$left eq {} ? "a pin without access" : "$left violations"}]
+        if {$left ne {}} {
+            file copy -force $reports/eco_drc.rpt $reports/eco_drc_attempt$attempt.rpt
+        }
+        set free [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
+        utl::info FLW 88 "route attempt $attempt ended with $outcome; [llength $free] held nets named: $free"
+        if {![llength $free] || $attempt == $attempts} break
+        foreach name $free {
+            release_net $name 0
+        }
+        set released [concat $released $free]
+    }
+
+    # Every other held net gets its wire back unchanged
+    foreach name [dict keys $held] {
+        release_net $name 1
+    }
+    utl::info FLW 104 "[llength $wireless] touched nets and [llength $released] released nets routed: $released"
+
+    # The router judged the touched nets against the held shapes; the whole
+    # die is checked again with every wire back in place
+    if {$left eq "0"} {
+        drt::check_drc -output_file $reports/eco_check.rpt
+        lassign [violation_nets $reports/eco_check.rpt] left
+        utl::info FLW 111 "check of the whole route: $left violations"
+    }
+
+    # What the held route leaves is routed in full, which routes clean but
+    # reroutes every net
+    if {$left eq {} || $left > 0} {
+        utl::warn FLW 108 "the held route did not converge; every net is routed again"
+        set left [route_full]
+    }
+}
+
+if {$left > 0} {
+    utl::warn FLW 92 "$left router violations left"
+}
+eco_fill
+
+# The repair round reads the route and these parasitics
+write_db $build/6_1_route.odb
+eco_report eco
+utl::info FLW 106 "ECO route ($mode) took [expr {[clock seconds] - $started}] s"
