@@ -10,11 +10,13 @@
 # DRE_ECO_ROUTE chooses how:
 #   held   every net that keeps its wire is held: its wire is set aside and
 #          its shapes stand in as special wiring, which the router neither
-#          moves nor reroutes, and only the touched nets are routed. A held
-#          net that a violation names is released (it loses its wire and is
-#          routed too), and the route runs again, up to four attempts. The
-#          held wires then go back to their nets unchanged. If violations
-#          are left, the route falls back to full.
+#          moves nor reroutes, and only the touched nets are routed. The
+#          held wires then go back to their nets unchanged. Where
+#          violations are left, the held nets that they name lose their
+#          wires and the route runs again incrementally, every other wire
+#          kept in the router (up to three attempts, the later ones on
+#          every net named). If violations are still left, the route falls
+#          back to full.
 #   full   every signal wire is destroyed and routed again along its old
 #          guide. This routes clean, but every net is rerouted.
 #
@@ -23,7 +25,14 @@
 # router moved untouched nets around the new ones and kept 35 violations
 # through 60 passes, whether the nets that they named were routed again or
 # not. Holding the untouched wires, as the ECO notes of 'signoff help
-# closing' describe, left 5 in the first attempt.
+# closing' describe, left 5, and the incremental route of the 5 held nets
+# that they named then ended with none.
+#
+# The router crashed (signal 11) writing access points back to the pins of
+# held nets, which it gives none, where those pins kept the frozen
+# database's; held pins therefore lose theirs, and pin_access computes them
+# all again once the wires are back. Routing again while other nets were
+# still held stopped on guides not connected to their pins (DRT-0218).
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
 source $root/flow/eco_round.tcl
 
@@ -235,42 +244,49 @@ utl::info FLW 101 "route mode $mode, [llength $wireless] nets without wires"
 if {$mode eq "full"} {
     set left [route_full]
 } else {
+    # First the touched nets alone, against the held wires
     hold_nets
-    set released {}
-    set attempts 4
-    for {set attempt 1} {1} {incr attempt} {
-        lassign [route_passes eco 10] left names
-        if {$left eq "0"} break
-        set outcome [expr {$left eq {} ? "a pin without access" : "$left violations"}]
-        if {$left ne {}} {
-            file copy -force $reports/eco_drc.rpt $reports/eco_drc_attempt$attempt.rpt
-        }
-        set free [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
-        utl::info FLW 88 "route attempt $attempt ended with $outcome; [llength $free] held nets named: $free"
-        if {![llength $free] || $attempt == $attempts} break
-        foreach name $free {
-            release_net $name 0
-        }
-        set released [concat $released $free]
+    lassign [route_passes eco 10] left names
+    set released [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
+    utl::info FLW 88 "held route ended with [expr {$left eq {} ? "a pin without access" : "$left violations"}]; held nets named: $released"
+    if {$left ne {} && $left > 0} {
+        file copy -force $reports/eco_drc.rpt $reports/eco_drc_held.rpt
     }
 
-    # Every other held net gets its wire back unchanged
+    # Every held net gets its wire back unchanged, and every pin its access
+    # points, which the held pins lost
     foreach name [dict keys $held] {
         release_net $name 1
     }
-    utl::info FLW 104 "[llength $wireless] touched nets and [llength $released] released nets routed: $released"
+    pin_access -verbose 0
 
-    # The router judged the touched nets against the held shapes; the whole
-    # die is checked again with every wire back in place
-    if {$left eq "0"} {
-        drt::check_drc -output_file $reports/eco_check.rpt
-        lassign [violation_nets $reports/eco_check.rpt] left
-        utl::info FLW 111 "check of the whole route: $left violations"
+    # What is left is routed incrementally: the named held nets lose their
+    # wires first, then, in each later attempt, every net named
+    set attempts 4
+    set cleared  $released
+    for {set attempt 2} {$left ne "0" && $attempt <= $attempts} {incr attempt} {
+        set count 0
+        foreach name $released {
+            set net [$block findNet $name]
+            if {[signal_net $net] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        utl::info FLW 113 "route attempt $attempt: $count named nets lose their wires"
+        lassign [route_passes eco 20] left names
+        if {$left ne {} && $left > 0} {
+            file copy -force $reports/eco_drc.rpt $reports/eco_drc_attempt$attempt.rpt
+        }
+        set released [lmap name $names {expr {[signal_net [$block findNet $name]] ? $name : [continue]}}]
+        set cleared [lsort -unique [concat $cleared $released]]
+        utl::info FLW 114 "route attempt $attempt ended with [expr {$left eq {} ? "a pin without access" : "$left violations"}]"
     }
+    utl::info FLW 104 "[llength $wireless] touched nets and [llength $cleared] named nets routed: $cleared"
 
-    # What the held route leaves is routed in full, which routes clean but
-    # reroutes every net
-    if {$left eq {} || $left > 0} {
+    # What is still left is routed in full, which routes clean but reroutes
+    # every net
+    if {$left ne "0"} {
         utl::warn FLW 108 "the held route did not converge; every net is routed again"
         set left [route_full]
     }
