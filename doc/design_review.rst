@@ -152,14 +152,17 @@ E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
      by the script's measure. Sign-off clocks (slew and port skew) and
      the scan shift through 8 chains pass on the ECO (run 14E: clock
      slew 47.8 ps at TT, port skew 27.6 ps at SS)
-E4   Open for the white level ECO. The incremental round rerouted only
-     changed nets with 0 violations in the frozen flow's repair rounds
-     (62 nets in run 12, 82 and 6 in run 13, 94 and 4 in run 14) and in
-     the ECO on run 9. On run 13's database the ECO's incremental route
-     kept 35 violations through every pass, so the ECO now routes every
-     net again along its old guide (30,393 nets rerouted in the trial on
-     run 13 and 29,940 in run 14E, against the goal of 300). Listed in
-     ``signoff/pending``
+E4   The incremental round rerouted only changed nets with 0
+     violations in the frozen flow's repair rounds (62 nets in run 12, 82
+     and 6 in run 13, 94 and 4 in run 14) and in the ECO on run 9. On
+     run 13's database and again on run 16's, the router's incremental
+     route of the ECO kept 35 violations through every pass, and routing
+     every net again along its old guide rerouted 29,940 nets (run 14E).
+     The ECO's route stage now holds every untouched wire as special
+     wiring while it routes the 212 touched nets, then routes the 5
+     held nets that the 5 remaining violations name incrementally, to 0
+     violations. Run 16E: nets_rerouted 266 against the goal of 300,
+     sign-off routing and drc pass (``runs/r10_held_eco_route.rst``)
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================

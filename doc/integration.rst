@@ -55,9 +55,9 @@ the macro clock offset, power and IR drop) is an estimate.
 
 The block has one clock, ``clk``, with a period of 943 ps in the function
 mode and 5.0 ns in the shift mode. Its tree has 7 to 10 buffers between the
-port and each register, 131 clock gates and 1,078 leaf nets of 9.7 sinks on
+port and each register, 131 clock gates and 1,077 leaf nets of 9.7 sinks on
 average. The SRAM clock pins hang on the register tree through buffers of
-their own. The insertion delays of the frozen database of the release run (run 14),
+their own. The insertion delays of the frozen database of the release run (run 16),
 from the project's clock report on the extracted parasitics, are given in
 the following table.
 The SoC must balance its clock to the mean arrival at the registers, since
@@ -66,12 +66,12 @@ the port budgets are measured from it.
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
-Mean arrival at the registers       376.4 ps     222.8 ps
-Skew over all registers             151.6 ps     101.4 ps
-Port registers against the mean     -23.6 to     -13.9 to
-                                    +27.2 ps     +17.5 ps
-SRAM clock pins against the mean    -89.4 to     -54.4 to
-                                    +26.8 ps     +19.1 ps
+Mean arrival at the registers       377.0 ps     223.1 ps
+Skew over all registers             151.1 ps     100.8 ps
+Port registers against the mean     -24.3 to     -14.3 to
+                                    +28.4 ps     +18.4 ps
+SRAM clock pins against the mean    -89.6 to     -54.6 to
+                                    +26.9 ps     +19.0 ps
 =================================== ============ ============
 
 The skew over all registers is large because the gated branches are built
@@ -150,17 +150,19 @@ change these figures by more than the record's 2%.
 
 Both databases are judged by the ``signoff`` command with the same locked
 limits (``signoff/dre.toml`` and ``signoff/dre_eco.toml``). The state of
-each at release 1.0 is given in the README, and every item that is not
+each at release 1.1 is given in the README, and every item that is not
 met is a row of ``signoff/pending`` with its best figure and cause. Not
 judged by sign-off are the inside of the SRAM macros, which are black
 boxes in DRC and LVS and typical-only in timing, and 31,035 DRC markers in
 17 rules that stock blocks break too.
 
-The ECO database's SPEF names the new cells of the change (for example
-``u_residual/u_white_clamp/eco_115``) in a way that OpenROAD's timer does
-not match when it reads the SPEF on the database: 254 instance pins are
-reported as not found when its Liberty views are written, and those nets
-are timed from placement estimates there. The sign-off command extracts
-its own parasitics and is not affected. The cause has not been found, so
-the ECO database's Liberty views should be checked against the SoC's own
-timing of its netlist and SPEF before they are relied on.
+The ECO database's new cells sit under two module levels that the frozen
+database did not have (``u_residual/u_white_clamp`` and
+``u_residual/u_white_gate``). Up to release 1.0 the ECO created no module
+instance for them, so that OpenROAD's timer did not find those cells when
+it read the SPEF on the database (254 instance pins not found), and the
+ECO's Liberty views of release 1.0 timed those nets from placement
+estimates. From run 16 on, the ECO creates the module instances, the
+project's port clock report finds every SPEF pin on the ECO's views, and
+the Liberty views of the ECO database are written with the extracted
+parasitics of every net.

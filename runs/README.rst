@@ -19,8 +19,10 @@ sign-off's extraction). The row ECO is the white level ECO on run 13's
 database, signed off whole as a trial. Run 14 is the first release run, a clean
 ``make signoff`` of both databases, and 14E its ECO. Run 15 (and 15E)
 repeats it as one uninterrupted ``make signoff`` from a fresh clone of
-``72685b2`` on an empty machine, and gave the same figures. The cell areas of
-runs 9 on are sign-off's, and so is the slack of rows ECO, 14 and 14E.
+``72685b2`` on an empty machine, and gave the same figures. Run 16 (and
+16E) is the release run of release 1.1 on a replaced machine, with the ECO
+routed against the held wires of the untouched nets. The cell areas of
+runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
 Run   RTL       Stage        WNS        TNS        Hold     Overflow DRC   Cell area   Record
@@ -43,4 +45,6 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 14E   patch     GDS          +15.0 ps   0          +5.1 ps  0        0     11,380 um2  r08
 15    b8aa56c   GDS          +25.3 ps   0          +5.4 ps  0        0     11,366 um2  r09
 15E   patch     GDS          +15.0 ps   0          +5.1 ps  0        0     11,380 um2  r09
+16    b8aa56c   GDS          +24.1 ps   0          +6.2 ps  0        0     11,366 um2  r10
+16E   patch     GDS          +12.5 ps   0          +5.2 ps  0        0     11,378 um2  r10
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

@@ -9,46 +9,44 @@ restored luma leaves six pixels a beat on another. The block is hardened
 flat in ASAP7 at 1.06 GHz (943 ps), with an 8 x 5 INT8 multiply-accumulate
 array and 16 SRAM macros.
 
-![Routed DRE, run 14](doc/img/dre_layout.png)
+![Routed DRE, run 16](doc/img/dre_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `7bdeaac` (tag `v1.0`). Its release run is run 14 of
-`runs/README.rst` (record `runs/r08_release.rst`): `make signoff
-THREADS=8` in a fresh clone with `build/` empty, which rebuilt the frozen
-block from RTL to GDS, its hand-off views and the white level ECO. The run
-stopped once in the second repair round and was continued after a fix that
-touches no earlier stage, its clone was moved forward to later commits
-before the ECO stages, and its sign-off runs and own checks were started by
-hand with the `signoff` target's commands. The record gives each step and
-its commit. The clone ended at commit `3fe7ea7`, and release 1.0 adds only
-the run's record, its `runs/signoff.csv` rows and `signoff/pending`.
-
-Run 15 (`runs/r09_release_rerun.rst`) is the release procedure without a
-deviation: one `make signoff THREADS=8` in a fresh clone of commit
-`72685b2` (release 1.0 plus this README's naming of its commit, no flow
-change) with `build/` absent, on a machine with no earlier build, 2 h 45
-min, nothing started by hand. It gave run 14's figures exactly, for both
-databases, and the table below holds for both runs.
+Release 1.1 is the commit tagged `v1.1`, and its release run is run
+16 of `runs/README.rst` (record `runs/r10_held_eco_route.rst`): `make
+signoff THREADS=8` in a fresh clone with `build/` absent, on a machine with
+no earlier build, which rebuilt the frozen block from RTL to GDS, its
+hand-off views, the white level ECO and its views, and ran both sign-off
+runs and the project's own checks on both. The run started at commit
+`ae2f04c` and its clone was moved forward once, to commit `007c58f`, while
+the frozen database was still being built: the move changed only the ECO's
+route stage (`flow/eco_route.tcl`), which had not started. Nothing was
+started by hand. Release 1.1 adds only the run's record, instance report
+and pictures, and its figures in this README and the documents.
 
 | Database | Sign-off | Own checks | State |
 |---|---|---|---|
 | Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF PASS** (29 passed, 5 N/A) | all pass | signed off |
-| ECO (`dre_eco`, white level change) | **SIGNOFF OPEN** (28 passed, goals open, 5 N/A) | all pass but the port clock report | **not signed off** |
+| ECO (`dre_eco`, white level change) | **SIGNOFF PASS** (30 passed, 4 N/A) | all pass | signed off |
 
-The ECO database is not signed off. Its one open item, in
-`signoff/pending`, is the ECO's own goal of at most 300 rerouted nets:
-29,940 nets were rerouted, because the incremental route left 35 router
-violations on run 13's database that none of its passes removed, and the
-ECO now routes every net again along its old guide (`runs/r07_white_level_eco.rst`).
-Every limit of the specification passes on it. The project's port clock
-report fails on its views, because OpenROAD's timer does not find the new
-cells in the ECO's SPEF (254 pins not found): the ECO names them under
-module levels (`u_residual/u_white_clamp`, `u_residual/u_white_gate`) that
-the frozen database has no module instance for, and `read_spef` walks
-paths through module instances (`runs/r09_release_rerun.rst`). The ECO's
-Liberty views carry the same fault (`doc/integration.rst`, Section 10). The
-sign-off command's own clock checks, on its own extraction, pass.
+Both databases are signed off, and `signoff/pending` is empty. The ECO met
+its own goals: 166 cells added (at most 180) and 266 nets rerouted (at
+most 300). Run 16's frozen database is not run 15's: the machine was
+replaced, and its detailed route differs (setup +24.1 ps against +25.3
+ps), within the record's 2%. Its ECO database differed again from the
+trial ECO made on this machine's first rebuild of the frozen database,
+which also read SIGNOFF PASS (285 nets rerouted); the frozen build
+therefore repeats up to global route only, as before.
+
+Release 1.0 (commit `7bdeaac`, tag `v1.0`, run 14, repeated exactly by the
+uninterrupted run 15 of `runs/r09_release_rerun.rst`) signed off the frozen
+database and left the ECO database open on its own goal of at most 300
+rerouted nets (29,940, since its ECO routed every net again) and with the
+port clock report failing on its views. Run 16 routes only the touched
+nets against the held wires of the others, and names the ECO's new module
+levels so that the timer finds their cells in the SPEF
+(`runs/r10_held_eco_route.rst`).
 
 The RTL is frozen at commit `b8aa56c`. The outline is fixed at a die of
 249.48 x 124.74 um (31,120.1 um2) and a core of 245.16 x 122.58 um, which
@@ -56,53 +54,54 @@ the frozen netlist fills to 53.07% on the floorplan database. The white
 level change of the specification's Section 11 is kept as patches in `eco/`
 and made by `flow/eco_white_level.tcl` on the routed frozen database.
 
-The checks of run 14 are given in the following table for both databases.
+The checks of run 16 are given in the following table for both databases.
 
 | Class | Checks | Frozen | ECO |
 |---|---|---|---|
-| Function | lock, design, bench, coverage, mutants, gatesim, goals | pass | pass, but the goal nets_rerouted (open) |
+| Function | lock, design, bench, coverage, mutants, gatesim, goals | pass | pass |
 | Logic | size, structure, crossings, equiv, rtl, frozen | pass (frozen N/A) | pass |
 | Layout | placement, macros, grid, routing, power, ir | pass | pass |
 | Decks | drc, lvs | pass | pass |
 | Timing | corners, parasitics, sdc, constrained, exceptions, slack, clocks, electrical | pass | pass |
-| Project | record | pass | written by this run (`--record`) |
+| Project | record | pass | pass |
 | Not applicable | antenna, rebuilt, levels, faults | the kit has no antenna rules, and nothing is rebuilt | same |
 
 ## Targets and results
 
 Each target of the specification is given below with the figures of run
-14, the release run. Figures that rest on the SRAMs' typical-only views
+16, the release run of release 1.1. Figures that rest on the SRAMs' typical-only views
 (timing through a macro, power, IR) are estimates.
 
-| Target | Limit | Frozen (run 14) | ECO (run 14) | Source |
+| Target | Limit | Frozen (run 16) | ECO (run 16E) | Source |
 |---|---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +25.3 ps | +15.0 ps | sign-off |
-| Hold at SS, TT and FF | 0 ps | +10.9, +8.6 and +5.4 ps | +25.5, +15.6 and +5.1 ps | sign-off |
-| Clock pin slew at TT | 60 ps | 49.2 ps | 47.8 ps | sign-off |
-| Port registers against the register mean | 47.15 ps | -23.6 to +27.2 ps at SS, -13.9 to +17.5 ps at FF | not measured (own report fails); sign-off's port skew 27.6 ps at SS | own script |
-| Signal slew | 320 ps | 282.5 ps at SS | 285.4 ps at SS | sign-off |
+| Clock, setup at SS with OCV | 943 ps | +24.1 ps | +12.5 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +12.9, +10.5 and +6.2 ps | +8.8, +7.6 and +5.2 ps | sign-off |
+| Clock pin slew | 60 ps | 50.6 ps | 50.6 ps | sign-off |
+| Port registers against the register mean | 47.15 ps | -24.3 to +28.4 ps at SS, -14.3 to +18.4 ps at FF | -24.2 to +28.3 ps at SS, -14.2 to +18.4 ps at FF | own script |
+| Signal slew | 320 ps | 282.1 ps at SS | 282.1 ps at SS | sign-off |
 | Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | 34.53 | `test=workload` |
 | Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | 40 | R01 |
-| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 79,390 placed | 69,653 synthesized, 79,523 placed | sign-off, own script |
+| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 79,382 placed | 69,653 synthesized, 79,506 placed | sign-off, own script |
 | Starting utilization | 53% | 53.07% | unchanged | floorplan check |
 | Outline | 2:1 rectangle, fixed at freeze | die 249.48 x 124.74 um (31,120.1 um2) | unchanged | sign-off goal |
 | SLVT share | at most 32% | 24.88% | 24.92% | own script |
 | Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 router violations | as planned, 0 router violations | flow, sign-off routing |
 | Static IR drop | 2% a rail | 1.58% (11.0 mV) | 1.58% (11.0 mV) | sign-off |
 | Power on the workload | no limit, input to the IR check | 50.2 mW (25.0 mW of macros) | 50.2 mW (25.0 mW of macros) | sign-off |
-| DRC and LVS | clean | pass. 31,035 markers in 17 rules that stock blocks break too are not judged | pass. 30,998 markers in the same rules are not judged | sign-off |
+| DRC and LVS | clean | pass. 31,063 markers in 17 rules that stock blocks break too are not judged | pass. 31,060 markers in the same rules are not judged | sign-off |
 | Testbench | every run passes | 11 of 11 | 12 of 12 | sign-off bench |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| ECO cells added | at most 180 (own goal) | -- | 175 | sign-off goal |
-| ECO nets rerouted | at most 300 (own goal) | -- | 29,940 (missed, pending) | sign-off goal |
+| ECO cells added | at most 180 (own goal) | -- | 166 | sign-off goal |
+| ECO nets rerouted | at most 300 (own goal) | -- | 266 | sign-off goal |
 
 The rtl check passes with the merged register groups listed under
 `[[retimed]]`, where 1,367 of 33,966 compare points rest on random cycles,
 so that proof is partial (`doc/verification.rst`). The detailed route of
 run 14 did not repeat run 13's from the same inputs at the same thread
-count, so the frozen database is repeatable up to global route only
-(`runs/r08_release.rst`).
+count, nor did run 16 repeat the first rebuild on its machine, so the frozen database
+is repeatable up to global route only (`runs/r08_release.rst`,
+`runs/r10_held_eco_route.rst`).
 
 ## Documents
 
@@ -140,8 +139,8 @@ minutes) on the landing of commit `365a71f`.
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitching, placement |
 | `make cts global-route route repair final gds` | Clock tree, routing, the two repair rounds on the routed database, fill and GDS, each stage from the last |
 | `make handoff` | The hand-off views of both databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order), the ECO included |
-| `make eco eco-handoff` | The white level ECO on the frozen routed database (`eco/eco_layout.mk`: splice, full route along the old guides, one repair round, final views and instance report), its GDS and its hand-off views |
+| `make eco eco-handoff` | The white level ECO on the frozen routed database (`eco/eco_layout.mk`: splice, route of the touched nets against the held wires of the others, one repair round, final views and instance report), its GDS and its hand-off views |
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to global route repeats exactly, and the detailed route did not (run 14 against run 13). Release 1.0 was built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to global route repeats exactly, and the detailed route did not (run 14 against run 13, run 16 against the first rebuild on its machine). Releases 1.0 and 1.1 were built at eight threads.
