@@ -13,7 +13,7 @@ array and 16 SRAM macros.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, and its release run is run
+Release 1.1 is commit `8060546` (tag `v1.1`), and its release run is run
 16 of `runs/README.rst` (record `runs/r10_held_eco_route.rst`): `make
 signoff THREADS=8` in a fresh clone with `build/` absent, on a machine with
 no earlier build, which rebuilt the frozen block from RTL to GDS, its
