@@ -162,7 +162,9 @@ E4   The incremental round rerouted only changed nets with 0
      wiring while it routes the 212 touched nets, then routes the 5
      held nets that the 5 remaining violations name incrementally, to 0
      violations. Run 16E: nets_rerouted 266 against the goal of 300,
-     sign-off routing and drc pass (``runs/r10_held_eco_route.rst``)
+     sign-off routing and drc pass (``runs/r10_held_eco_route.rst``);
+     run 17E: 285, with the same checks passing
+     (``runs/r11_release_rerun.rst``)
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================

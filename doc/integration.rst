@@ -80,6 +80,12 @@ registers, which the SoC sees, are held within the 47.15 ps of the
 specification. The plan's SRAM clock lead of about 100 ps is not reached (a
 mean of 20.4 ps ahead at SS), and the read paths meet timing without it.
 
+A rebuild of the frozen database can also give the one of run 17
+(``runs/r11_release_rerun.rst``), whose figures lie within 0.3 ps of the
+table's: a mean arrival of 377.1 ps at SS, a skew of 151.4
+ps, port registers at -24.1 to +28.3 ps (SS) and -14.2 to +18.4 ps (FF),
+and SRAM clock pins at -89.8 to +26.9 ps (SS).
+
 4 Timing at the boundary
 ========================
 

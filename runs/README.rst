@@ -21,7 +21,10 @@ database, signed off whole as a trial. Run 14 is the first release run, a clean
 repeats it as one uninterrupted ``make signoff`` from a fresh clone of
 ``72685b2`` on an empty machine, and gave the same figures. Run 16 (and
 16E) is the release run of release 1.1 on a replaced machine, with the ECO
-routed against the held wires of the untouched nets. The cell areas of
+routed against the held wires of the untouched nets. Run 17 (and 17E)
+repeats it as one uninterrupted ``make signoff`` from a fresh clone of
+``d4e98cd``; its frozen database is the first rebuild's of record r10, not
+run 16's (record r11). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -47,4 +50,6 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 15E   patch     GDS          +15.0 ps   0          +5.1 ps  0        0     11,380 um2  r09
 16    b8aa56c   GDS          +24.1 ps   0          +6.2 ps  0        0     11,366 um2  r10
 16E   patch     GDS          +12.5 ps   0          +5.2 ps  0        0     11,378 um2  r10
+17    b8aa56c   GDS          +23.1 ps   0          +6.2 ps  0        0     11,365 um2  r11
+17E   patch     GDS          +14.7 ps   0          +6.2 ps  0        0     11,378 um2  r11
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

@@ -154,10 +154,11 @@ The ECO's Liberty views were written with no SPEF pin left unfound
 
 The frozen database of run 16 differs from the first rebuild on the same
 machine at the same commit and thread count: the held route held 79,652
-nets there against 79,651, and named other nets. Both ECOs signed off;
-the trial on the first rebuild read nets_rerouted 285 and setup +14.7
-ps. The cause of the difference in the frozen detailed route is not
-known.
+nets on run 16's database against 79,651 on the first rebuild's, and
+named other nets. Both ECOs signed off; the trial on the first rebuild
+read nets_rerouted 285 and setup +14.7 ps. The cause, found after this
+run, is a tie in the tree stage's ``optimize_mirroring``
+(``r11_release_rerun.rst``).
 
 .. image:: img/r10_eco_route.png
    :width: 100%
@@ -165,9 +166,9 @@ known.
 Open
 ====
 
-* Run 16 moved its clone forward once before the ECO stages. An
-  uninterrupted ``make signoff`` at the release commit, as run 15 was for
-  release 1.0, has not been run.
+* Run 16 moved its clone forward once before the ECO stages. The
+  uninterrupted ``make signoff`` was run afterwards as run 17
+  (``r11_release_rerun.rst``) and signed off both databases.
 * nets_rerouted is 266 against the goal of 300: the incremental route of
   the named nets and the repair round moved about 50 nets beyond the 212
   touched and 5 named ones.

@@ -25,6 +25,14 @@ route stage (`flow/eco_route.tcl`), which had not started. Nothing was
 started by hand. Release 1.1 adds only the run's record, instance report
 and pictures, and its figures in this README and the documents.
 
+Run 17 (`runs/r11_release_rerun.rst`) repeated the release run with no step
+by hand: one `make signoff THREADS=8` in a fresh clone of commit `d4e98cd`
+(release 1.1 with only this README's line naming the release commit
+changed), with `build/` absent. It exited 0 after 2 h 40 min with SIGNOFF
+PASS on both databases and every own check passing: frozen setup +23.1 ps
+and hold at FF +6.2 ps; ECO setup +14.7 ps, hold at FF +6.2 ps, 167 cells
+added and 285 nets rerouted.
+
 | Database | Sign-off | Own checks | State |
 |---|---|---|---|
 | Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF PASS** (29 passed, 5 N/A) | all pass | signed off |
@@ -32,12 +40,13 @@ and pictures, and its figures in this README and the documents.
 
 Both databases are signed off, and `signoff/pending` is empty. The ECO met
 its own goals: 166 cells added (at most 180) and 266 nets rerouted (at
-most 300). Run 16's frozen database is not run 15's: the machine was
-replaced, and its detailed route differs (setup +24.1 ps against +25.3
-ps), within the record's 2%. Its ECO database differed again from the
-trial ECO made on this machine's first rebuild of the frozen database,
-which also read SIGNOFF PASS (285 nets rerouted); the frozen build
-therefore repeats up to global route only, as before.
+most 300) in run 16, and 167 and 285 in run 17. Three rebuilds of the
+frozen database at eight threads on one machine gave two databases, since the tree
+stage's `optimize_mirroring` breaks a tie between equal orientations of a
+hold buffer differently from run to run, and the global route stage's hold
+repair then names two buffers in the other order: database A (run 17,
+equal byte for byte to an earlier rebuild on the same machine) or B (run
+16). Both are signed off with their ECOs (`runs/r11_release_rerun.rst`).
 
 Release 1.0 (commit `7bdeaac`, tag `v1.0`, run 14, repeated exactly by the
 uninterrupted run 15 of `runs/r09_release_rerun.rst`) signed off the frozen
@@ -97,11 +106,10 @@ Each target of the specification is given below with the figures of run
 
 The rtl check passes with the merged register groups listed under
 `[[retimed]]`, where 1,367 of 33,966 compare points rest on random cycles,
-so that proof is partial (`doc/verification.rst`). The detailed route of
-run 14 did not repeat run 13's from the same inputs at the same thread
-count, nor did run 16 repeat the first rebuild on its machine, so the frozen database
-is repeatable up to global route only (`runs/r08_release.rst`,
-`runs/r10_held_eco_route.rst`).
+so that proof is partial (`doc/verification.rst`). The frozen database is
+repeatable up to placement; from the clock tree on, three rebuilds gave
+database A or B as above (`runs/r11_release_rerun.rst`). Run 17 gave A,
+with the figures of the Release 1.1 section; the table gives B's.
 
 ## Documents
 
@@ -143,4 +151,4 @@ minutes) on the landing of commit `365a71f`.
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to global route repeats exactly, and the detailed route did not (run 14 against run 13, run 16 against the first rebuild on its machine). Releases 1.0 and 1.1 were built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to placement repeats exactly; the clock tree stage's `optimize_mirroring` breaks ties differently from run to run, so that three rebuilds gave two different databases from there on, both signed off (`runs/r11_release_rerun.rst`). Releases 1.0 and 1.1 were built at eight threads.
