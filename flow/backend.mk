@@ -32,7 +32,7 @@ endef
 # Clock tree and routing
 # ==============================================================================
 
-$(eval $(call backend_stage,cts,detail_place,4_1_cts.odb,3_4_place.odb))
+$(eval $(call backend_stage,cts,detail_place,4_1_cts.odb,3_4_place.odb,$(DRE_ROOT)/flow/scan_order.tcl))
 $(eval $(call backend_stage,global_route,cts,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call backend_stage,detail_route,global_route,5_2_route.odb,5_1_grt.odb))
 

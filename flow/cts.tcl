@@ -33,15 +33,19 @@ utl::info FLW 30 "[llength $macro_pins] macro clock pins taken off clk"
 # Tree
 # ==============================================================================
 
-# Leaf clusters of up to 15 sinks over 40 um gave 68 ps of clock slew at TT
-# on the accumulator branches. Ten sinks within 30 um keep the leaf wire
-# short enough for the 60 ps limit.
+# The tree builder puts the root buffer at every branching level and the
+# cluster buffer at every leaf, so BUFx6f serves as both. A leaf of up to 20
+# sinks within 40 um is derived in the specification's clocking section.
+# Dummy loads are left out: in release 1.1 they were 684 inverters with
+# open outputs, switching at the clock rate to even out leaf loads.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx6f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size 10 \
-    -sink_clustering_max_diameter 30 \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -291,7 +295,9 @@ dict for {unit register} $units {
     # A new pin lengthens the net that it joins, and in run 11 three
     # registers hung on one net came out 60 ps later than predicted. Each
     # move is therefore measured, and the best of the three best predictions
-    # is kept.
+    # is kept. Registers hung straight on the far end of a BUFx6f trunk net
+    # read up to 130 ps of clock slew at TT, so a move that takes the moved
+    # pin or its new buffer over 75 ps at SS is refused.
     set original [$unit getNet]
     set kept     [list $offset $original {} 0.0]
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
@@ -303,7 +309,11 @@ dict for {unit register} $units {
         foreach corner $corners {
             set measured [expr {max($measured, abs([dict get $reg_time $corner] - [dict get $means $corner]))}]
         }
-        if {$measured < [lindex $kept 0]} {
+        set slew [get_property [iterm_pin $unit] slew_max]
+        if {$buffer ne {}} {
+            set slew [expr {max($slew, [get_property [iterm_pin [$buffer findITerm A]] slew_max])}]
+        }
+        if {$measured < [lindex $kept 0] && $slew <= 75.0} {
             lassign $kept - - old_buffer
             if {$old_buffer ne {}} {
                 odb::dbNet_destroy [[$old_buffer findITerm Y] getNet]
@@ -344,6 +354,13 @@ dict for {unit register} $units {
 }
 report_clock_skew -setup > $reports/cts_skew.rpt
 report_corners "tree built"
+
+# ==============================================================================
+# Scan chains in tree order
+# ==============================================================================
+
+source $root/flow/scan_order.tcl
+report_corners "chains restitched"
 
 # ==============================================================================
 # Setup and hold repair
@@ -388,8 +405,11 @@ report_corners "slew repaired"
 # Legalization
 # ==============================================================================
 
+# optimize_mirroring is left out here. It sorts nets of equal HPWL in
+# pointer order, so the orientations of a few hold cells changed from one
+# rebuild to the next, and global routing's legalization undoes most of its
+# gain.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -83,20 +83,57 @@ eco_summary "input"
 # Registers that the tree step hung straight on a trunk net, and the far end
 # of a long leaf, broke the 60 ps clock slew limit at TT in run 12 (up to
 # 154.5 ps). Each group of such clock pins within 25 um of each other gets a
-# BUFx12 of its own at its centre, fed from the same net. The limit here is
-# 55 ps at the slowest corner.
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# BUFx4 of its own at its centre, fed from the same net. The limit is taken
+# at TT, sign-off's corner for clock slew, 5 ps under its bar. The tree's
+# BUFx6f leaves read about 1.5 times their TT slew at SS, so a limit at SS
+# would buffer sound leaves again.
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu          [$block getDbUnitsPerMicron]
+set slew_scene   [list [sta::find_scene tt]]
 set slow_pins    {}
 foreach pin [get_pins -hierarchical */CLK] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![[$inst getMaster] isSequential]} continue
-    set slew [get_property $pin slew_max]
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0.0
+    foreach edge {rise fall} {
+        set slew [expr {max($slew, [sta::Vertex_slew_scenes_string $vertex $edge $slew_scene max 0 3])}]
+    }
     if {$slew > 55.0} {
         set iterm [$inst findITerm CLK]
         dict lappend slow_pins [[$iterm getNet] getName] [list $iterm $slew]
     }
 }
+# A scan lockup latch must stay on its launching flop's clock net, so the
+# two move behind a new buffer together
+proc with_lockup_partners {members net} {
+    set found $members
+    foreach iterm $members {
+        set inst [$iterm getInst]
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            set launch [[[$inst findITerm D] getNet] getFirstOutput]
+            if {$launch ne "NULL"} {
+                set clock [[$launch getInst] findITerm CLK]
+                if {$clock ne "NULL" && [$clock getNet] eq $net} {
+                    lappend found $clock
+                }
+            }
+            continue
+        }
+        set output [$inst findITerm QN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            set latch [$load getInst]
+            if {![$load isInputSignal] || ![string match DLL* [[$latch getMaster] getName]]} continue
+            set clock [$latch findITerm CLK]
+            if {[$clock getNet] eq $net} {
+                lappend found $clock
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # An earlier round's buffers keep their names, so each new one takes the
 # next free number
 set added 0
@@ -125,6 +162,7 @@ dict for {net_name entries} $slow_pins {
     }
     foreach group $groups {
         lassign $group gx gy members
+        set members [with_lockup_partners $members $net]
         while {[$block findInst clock_slew_buffer_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
             incr index
         }

@@ -50,6 +50,11 @@ what   = "constant_output"
 names  = ["m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
 reason = "six 10-bit pixels fill bits 59 to 0 of an output beat, and bits 63 to 60 are 0 by the interface specification"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each lockup latch (DLLx1) sits on a scan hop to a later clock branch, clocked from the launching flip-flop's leaf, so that a shifted bit is held for half a cycle"
+
 # ==============================================================================
 # Scan
 # ==============================================================================
@@ -99,3 +104,22 @@ reason    = "fetch_next_slot[k] takes the same D as fetch_slot[k-1], so synthesi
 [[retimed]]
 registers = ["u_requant.g_stage_2[*].sum[40]", "u_requant.g_stage_2[*].sum[41]"]
 reason    = "bits 41 and 40 of each stage 2 sum are loaded with 1 at every update (the sign correction of the first product row), so synthesis replaces them with the constant"
+
+# ==============================================================================
+# Power and area goals
+# ==============================================================================
+
+# Release 1.2 recovery. Release 1.1 gave 6.43 mW of clock power, 50.19 mW in
+# all and 79,381 placed cells on the workload, with a tree of BUFx12 alone,
+# 684 dummy loads and 6,284 hold cells on scan hops only.
+[[goal]]
+figure = "clock_power_mw"
+max    = 4.5
+
+[[goal]]
+figure = "power_mw"
+max    = 48.0
+
+[[goal]]
+figure = "placed_cells"
+max    = 74000

@@ -50,6 +50,11 @@ what   = "constant_output"
 names  = ["m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
 reason = "six 10-bit pixels fill bits 59 to 0 of an output beat, and bits 63 to 60 are 0 by the interface specification"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each lockup latch (DLLx1) sits on a scan hop to a later clock branch, clocked from the launching flip-flop's leaf, so that a shifted bit is held for half a cycle"
+
 # ==============================================================================
 # Scan
 # ==============================================================================
@@ -146,3 +151,17 @@ max    = 180
 [[goal]]
 figure = "nets_rerouted"
 max    = 300
+
+# Release 1.2 recovery, as in the frozen configuration, with room for the
+# ECO's added cells
+[[goal]]
+figure = "clock_power_mw"
+max    = 4.5
+
+[[goal]]
+figure = "power_mw"
+max    = 48.0
+
+[[goal]]
+figure = "placed_cells"
+max    = 74200
