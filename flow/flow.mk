@@ -142,6 +142,13 @@ check-floorplan: $(DRE_BUILD)/3_4_place.odb
 # The case plants one fault of each kind, and every one must be reported
 FLOORPLAN_FAULTS = utilization macros keepouts pins scan chains
 
+# Lockup latches go into the placed chains in memory. The correct ones must
+# pass whole, and each faulty latch must be reported for its own fault.
+LOCKUP_FAULTS = scan_lockup_1_0:capturing scan_lockup_2_0:open.while scan_lockup_3_0:reaches.no \
+                scan_lockup_4_0:no.chain scan_lockup_5_0:um.from scan_lockup_6_0:also.drives \
+                scan_lockup_0_7:named scan_lockup_0_9:follows.scan_in scan_lockup_5_9:reaches.scan_out
+LOCKUP_GOOD   = scan_lockup_[0-7]_1|scan_lockup_0_2
+
 check-floorplan-bad: $(DRE_BUILD)/3_4_place.odb
 	@mkdir -p $(DRE_LOGS)
 	CHECK_CASE=$(DRE_ROOT)/tests/cases/floorplan_bad.tcl \
@@ -151,6 +158,22 @@ check-floorplan-bad: $(DRE_BUILD)/3_4_place.odb
 	@for fault in $(FLOORPLAN_FAULTS); do \
 	    grep -q "^FAIL  $$fault " $(DRE_LOGS)/check_floorplan_bad.log || { echo "missed fault: $$fault"; exit 1; }; \
 	done
-	@echo "check_floorplan failed on the bad case, as it must"
+	CHECK_CASE=$(DRE_ROOT)/tests/cases/floorplan_lockup.tcl \
+	    $(OPENROAD) -no_init -exit $(DRE_ROOT)/scripts/check_floorplan.tcl > $(DRE_LOGS)/check_floorplan_lockup.log 2>&1 \
+	    || { grep -E "^(FAIL|pass) " $(DRE_LOGS)/check_floorplan_lockup.log; echo "check failed correct lockup latches"; exit 1; }
+	grep -E "^pass  (chains|latches) " $(DRE_LOGS)/check_floorplan_lockup.log
+	@grep -q "^pass  chains .*, 9 latches on the way" $(DRE_LOGS)/check_floorplan_lockup.log \
+	    || { echo "check did not trace the chains through the 9 correct latches"; exit 1; }
+	CHECK_CASE=$(DRE_ROOT)/tests/cases/floorplan_lockup_bad.tcl \
+	    $(OPENROAD) -no_init -exit $(DRE_ROOT)/scripts/check_floorplan.tcl > $(DRE_LOGS)/check_floorplan_lockup_bad.log 2>&1; \
+	    status=$$?; grep -E "^FAIL " $(DRE_LOGS)/check_floorplan_lockup_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check passed faulty lockup latches"; exit 1; fi
+	@for fault in $(LOCKUP_FAULTS); do \
+	    grep -q "^FAIL  latches *$${fault%%:*}: .*$${fault#*:}" $(DRE_LOGS)/check_floorplan_lockup_bad.log \
+	        || { echo "missed lockup fault: $$fault"; exit 1; }; \
+	done
+	@if grep -E "^FAIL .*($(LOCKUP_GOOD)):" $(DRE_LOGS)/check_floorplan_lockup_bad.log; then \
+	    echo "check reported a correct lockup latch"; exit 1; fi
+	@echo "check_floorplan failed on the bad cases and passed the correct latches, as it must"
 
 FORCE:

@@ -254,12 +254,15 @@ if {[llength $misplaced]} {
 
 set scan 0
 set plain {}
+set latches {}
 foreach inst [$placed getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential]} continue
     set name [$master getName]
     if {[string match SDFH* $name]} {
         incr scan
+    } elseif {[regexp {^D[HL]Lx} $name]} {
+        lappend latches $inst
     } elseif {![string match ICG* $name]} {
         lappend plain "[$inst getName] ($name)"
     }
@@ -274,8 +277,10 @@ if {[llength $plain] || $scan == 0} {
 # Scan chains
 # ==============================================================================
 
-# What a net reaches through buffers and inverters: scan inputs and ports
-proc chain_targets {net} {
+# What a net reaches through buffers, inverters and latches: scan inputs and
+# ports, each with the latches passed on the way, or a latch whose output
+# reaches neither
+proc chain_targets {net {path {}}} {
     set found {}
     set pending [list $net]
     set seen {}
@@ -286,15 +291,26 @@ proc chain_targets {net} {
         dict set seen [$net getId] 1
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list port [$bterm getName] $path]
             }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst $path]
+            } elseif {[regexp {^D[HL]Lx} $master] && $pin eq "D" && $inst ni $path} {
+                set output [[$inst findITerm Q] getNet]
+                set beyond {}
+                if {$output ne "NULL"} {
+                    set beyond [chain_targets $output [concat $path [list $inst]]]
+                }
+                if {![llength $beyond]} {
+                    set beyond [list [list open $inst [concat $path [list $inst]]]]
+                }
+                lappend found {*}$beyond
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -307,8 +323,16 @@ proc chain_targets {net} {
     return $found
 }
 
+proc target_name {target} {
+    lassign $target kind end
+    return [expr {$kind eq "port" ? $end : [$end getName]}]
+}
+
+# Each latch passed is kept with its chain, the flop before it (none after
+# scan_in) and what its output reaches
 set lengths {}
 set broken {}
+set lockups {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$placed findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -317,10 +341,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set net [$bterm getNet]
     set length 0
+    set launching {}
     while {1} {
         set targets [chain_targets $net]
+        foreach target $targets {
+            lassign $target kind end path
+            foreach latch $path {
+                dict set lockups [$latch getId] [list $chain $launching $kind $end]
+            }
+        }
         if {[llength $targets] != 1} {
-            lappend broken "chain $chain splits or stops after $length flops at [$net getName] ([llength $targets] targets: [lmap t $targets {expr {[lindex $t 0] eq "port" ? [lindex $t 1] : [[lindex $t 1] getName]}}])"
+            lappend broken "chain $chain splits or stops after $length flops at [$net getName] ([llength $targets] targets: [lmap target $targets {target_name $target}])"
             break
         }
         lassign [lindex $targets 0] kind target
@@ -330,7 +361,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
             }
             break
         }
+        if {$kind eq "open"} {
+            lappend broken "chain $chain stops after $length flops at latch [$target getName]"
+            break
+        }
         incr length
+        set launching $target
         set net [[$target findITerm QN] getNet]
         if {$net eq "NULL" || $length > $scan} {
             lappend broken "chain $chain stops at [$target getName]"
@@ -340,13 +376,178 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend lengths $length
 }
 set total [tcl::mathop::+ {*}$lengths]
+set passed [expr {[dict size $lockups] ? ", [dict size $lockups] latches on the way" : ""}]
 if {[llength $broken]} {
     fail chains [join [lrange $broken 0 4] {, }]
 } elseif {$total != $scan || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail chains "lengths [join $lengths {, }] hold $total of $scan flops"
 } else {
-    pass chains "8 chains of [join $lengths {, }] flops"
+    pass chains "8 chains of [join $lengths {, }] flops$passed"
 }
+
+# ==============================================================================
+# Lockup latches
+# ==============================================================================
+
+# A chain steps to a later clock branch through a DLLx latch, named
+# scan_lockup_<chain>_<index>, with D on the launching flop's QN net, CLK on
+# that flop's own clock net, and its centre within 5 um (x plus y) of the
+# flop's. A DLLx on the capturing flop's net or a DHLx is open between the
+# two clock edges and fails hold in shift.
+set reach 5.0
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Loads of a latch output other than scan inputs and the buffers before them
+proc side_loads {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend found {*}[side_loads [[$inst findITerm Y] getNet]]
+            continue
+        }
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    return $found
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+proc net_label {net} {
+    return [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+}
+
+set faulty {}
+foreach latch $latches {
+    set name [$latch getName]
+    set master [[$latch getMaster] getName]
+    set problems {}
+    if {![string match DLLx* $master]} {
+        lappend problems "$master is open while the clock is high"
+    }
+    if {![dict exists $lockups [$latch getId]]} {
+        set data [pin_net $latch D]
+        set driver "no cell"
+        if {$data ne "NULL"} {
+            foreach iterm [$data getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        lappend problems "on no chain (D on [net_label $data] from $driver)"
+        lappend faulty "$name: [join $problems {, }]"
+        continue
+    }
+
+    lassign [dict get $lockups [$latch getId]] chain launching kind end
+    if {![regexp "^scan_lockup_${chain}_\[0-9\]+\$" $name]} {
+        lappend problems "on chain $chain, so it must be named scan_lockup_${chain}_<index>"
+    }
+    switch $kind {
+        port { lappend problems "Q reaches $end, not a scan flop" }
+        open { lappend problems "Q reaches no scan input" }
+    }
+    set extra [lsearch -all -inline -exact -not [side_loads [pin_net $latch Q]] $end]
+    if {[llength $extra]} {
+        lappend problems "Q also drives [join [lrange $extra 0 2] {, }]"
+    }
+
+    if {$launching eq {}} {
+        lappend problems "D follows scan_in\[$chain\], not a chain flop"
+    } else {
+        set from [$launching getName]
+        if {[pin_net $latch D] ne [pin_net $launching QN]} {
+            lappend problems "D on [net_label [pin_net $latch D]], not on the QN net of $from"
+        }
+        set clock [pin_net $latch CLK]
+        if {$clock ne [pin_net $launching CLK]} {
+            if {$kind eq "flop" && $clock eq [pin_net $end CLK] && $clock ne "NULL"} {
+                lappend problems "clocked from the capturing flop's leaf [net_label $clock], not from [net_label [pin_net $launching CLK]] of $from"
+            } else {
+                lappend problems "clocked from [net_label $clock], not from [net_label [pin_net $launching CLK]] of $from"
+            }
+        }
+        lassign [centre $latch] x y
+        lassign [centre $launching] flop_x flop_y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {![$latch isPlaced] || $distance > $reach} {
+            lappend problems [format "%.2f um from %s, more than %.1f" $distance $from $reach]
+        }
+    }
+    if {[llength $problems]} {
+        lappend faulty "$name: [join $problems {, }]"
+    }
+}
+foreach problem [lrange $faulty 0 11] {
+    fail latches $problem
+}
+if {[llength $faulty] > 12} {
+    fail latches "and [expr {[llength $faulty] - 12}] more of [llength $latches] latches"
+}
+if {![llength $latches]} {
+    pass latches "no latches"
+} elseif {![llength $faulty]} {
+    pass latches "[llength $latches] lockup latches, each a DLLx on its launching flop's clock within $reach um"
+}
+
+# ==============================================================================
+# Delay cells
+# ==============================================================================
+
+# A figure, not a target: delay cells that feed only scan inputs, directly or
+# through other such cells, against all delay cells
+set delays {}
+foreach inst [$placed getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+        dict set delays [$inst getId] $inst
+    }
+}
+set scan_only [dict map {id inst} $delays {expr 1}]
+set changed 1
+while {$changed} {
+    set changed 0
+    dict for {id inst} $delays {
+        if {![dict get $scan_only $id]} continue
+        set net [pin_net $inst Y]
+        set keep [expr {$net ne "NULL" && ![llength [$net getBTerms]]}]
+        set loads 0
+        if {$keep} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} continue
+                if {[dict exists $scan_only [$load getId]] && [dict get $scan_only [$load getId]]} continue
+                set keep 0
+                break
+            }
+        }
+        if {!$keep || !$loads} {
+            dict set scan_only $id 0
+            set changed 1
+        }
+    }
+}
+set feeding [tcl::mathop::+ 0 {*}[dict values $scan_only]]
+puts [format "info  %-14s %d delay cells (HB*), %d of them feed only scan inputs" delays [dict size $delays] $feeding]
 
 # ==============================================================================
 # Routing layers

@@ -48,10 +48,11 @@ xcheck-bad:
 scan-shift:
 	python3 $(DRE_ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_BUILD)/scan
 
-# Every planted fault must make the check fail
+# Every planted fault must make the check fail, and the correct lockup
+# latches must pass it
 scan-shift-bad:
 	python3 $(DRE_ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --faults $(DRE_ROOT)/tests/cases/scan_shift_faults.txt \
-	    --out $(CHECKS_BUILD)/scan_bad
+	    --faults $(DRE_ROOT)/tests/cases/scan_shift_lockup.txt --out $(CHECKS_BUILD)/scan_bad
 
 # ==============================================================================
 # SLVT share
