@@ -55,13 +55,25 @@ handoff: eco-handoff
 eco-handoff: eco
 	@mkdir -p $(ECO_DIR)/handoff $(DRE_LOGS)
 	for corner in ss tt ff; do \
+	    for mode in func shift; do \
+	        DRE_CORNERS=$$corner DRE_HANDOFF_MODE=$$mode DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
+	            $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff_sdc.tcl \
+	            > $(DRE_LOGS)/eco_handoff_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    for step in handoff handoff_flat; do \
+	        DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
+	            $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/$$step.tcl \
+	            > $(DRE_LOGS)/eco_$${step}_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_$${step}_$$corner.log; exit 1; }; \
+	    done; \
 	    DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
-	        $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff.tcl \
-	        > $(DRE_LOGS)/eco_handoff_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_handoff_$$corner.log; exit 1; }; \
+	        $(STA) -no_init -no_splash -threads 1 -exit $(DRE_ROOT)/flow/handoff_model.tcl \
+	        > $(DRE_LOGS)/eco_handoff_model_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_handoff_model_$$corner.log; exit 1; }; \
 	done
 	cp $(ECO_DIR)/final/dre.gds $(ECO_DIR)/final/dre.v $(ECO_DIR)/final/dre.spef $(ECO_DIR)/handoff/
-	cp constraints/dre_func.sdc constraints/dre_shift.sdc $(ECO_DIR)/handoff/
+	rm -f $(ECO_DIR)/handoff/dre_func.sdc $(ECO_DIR)/handoff/dre_shift.sdc
 	ls -l $(ECO_DIR)/handoff
+	$(HANDOFF_CHECKS) HANDOFF_VIEWS=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	    HANDOFF_OUT=$(CHECKS_BUILD)/handoff/eco handoff-checks
 
 # ==============================================================================
 # Continuous integration

@@ -85,32 +85,70 @@ gds: $(DRE_FINAL)/dre.gds
 # ==============================================================================
 
 # Each corner's timing view is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output
+# several corners loaded the fast view takes the slow clock-to-output. So is
+# each standalone SDC, one for each mode and corner, because a port delay
+# holds the clock arrival of one corner.
 HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES   = func shift
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DRE_HANDOFF)/dre_$(mode)_$(corner).sdc))
+HANDOFF_CHECKS  = $(MAKE) -f $(DRE_ROOT)/scripts/handoff.mk DRE_ROOT=$(DRE_ROOT) CHECKS_BUILD=$(CHECKS_BUILD) \
+                  HANDOFF_MACROS=$(DRE_BUILD)/macros
 
-$(DRE_HANDOFF)/dre_%.lib: $(DRE_FINAL)/dre.odb $(DRE_ROOT)/flow/handoff.tcl
+.PHONY: handoff-views dre-handoff
+
+$(DRE_HANDOFF)/dre_%.sdc: $(DRE_FINAL)/dre.odb $(DRE_ROOT)/flow/handoff_sdc.tcl \
+                          $(DRE_ROOT)/constraints/dre_func.sdc $(DRE_ROOT)/constraints/dre_shift.sdc
+	@mkdir -p $(DRE_HANDOFF) $(DRE_LOGS)
+	DRE_HANDOFF_MODE=$(firstword $(subst _, ,$*)) DRE_CORNERS=$(lastword $(subst _, ,$*)) \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff_sdc.tcl \
+	    > $(DRE_LOGS)/handoff_sdc_$*.log 2>&1 || (tail -20 $(DRE_LOGS)/handoff_sdc_$*.log; exit 1)
+
+# The model as written is corrected to the flat derated timing under the
+# corner's functional SDC, late clock-to-output in dre_<corner>.lib and early
+# in dre_<corner>_early.lib
+STA ?= sta
+
+$(DRE_HANDOFF)/dre_%.lib $(DRE_HANDOFF)/dre_%_early.lib: $(DRE_FINAL)/dre.odb $(DRE_HANDOFF)/dre_func_%.sdc \
+        $(DRE_ROOT)/flow/handoff.tcl $(DRE_ROOT)/flow/handoff_flat.tcl $(DRE_ROOT)/flow/handoff_model.tcl
 	@mkdir -p $(DRE_HANDOFF) $(DRE_LOGS)
 	DRE_CORNERS=$* $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff.tcl \
 	    > $(DRE_LOGS)/handoff_$*.log 2>&1 || (tail -20 $(DRE_LOGS)/handoff_$*.log; exit 1)
+	DRE_CORNERS=$* $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff_flat.tcl \
+	    > $(DRE_LOGS)/handoff_flat_$*.log 2>&1 || (tail -20 $(DRE_LOGS)/handoff_flat_$*.log; exit 1)
+	DRE_CORNERS=$* $(STA) -no_init -no_splash -threads 1 -exit $(DRE_ROOT)/flow/handoff_model.tcl \
+	    > $(DRE_LOGS)/handoff_model_$*.log 2>&1 || (tail -20 $(DRE_LOGS)/handoff_model_$*.log; exit 1)
 
 $(DRE_HANDOFF)/dre.lef: $(DRE_HANDOFF)/dre_ss.lib
 
-# One extraction corner (the platform's rules) serves every timing corner
-handoff: $(DRE_FINAL)/dre.gds $(foreach corner,$(HANDOFF_CORNERS),$(DRE_HANDOFF)/dre_$(corner).lib)
+# One extraction corner (the platform's rules) serves every timing corner.
+# The project SDCs are not shipped, because they read the sign-off helper
+# and flow variables.
+handoff-views: $(DRE_FINAL)/dre.gds $(foreach corner,$(HANDOFF_CORNERS),$(DRE_HANDOFF)/dre_$(corner).lib) $(HANDOFF_SDCS)
 	cp $(DRE_FINAL)/dre.gds $(DRE_FINAL)/dre.v $(DRE_FINAL)/dre.spef $(DRE_HANDOFF)/
-	cp $(DRE_ROOT)/constraints/dre_func.sdc $(DRE_ROOT)/constraints/dre_shift.sdc $(DRE_HANDOFF)/
+	rm -f $(DRE_HANDOFF)/dre_func.sdc $(DRE_HANDOFF)/dre_shift.sdc
 	ls -l $(DRE_HANDOFF)
+
+# The views are compared with the frozen database's sign-off run, which must
+# exist: without it every comparison fails
+dre-handoff: handoff-views
+	$(HANDOFF_CHECKS) HANDOFF_VIEWS=$(DRE_HANDOFF) HANDOFF_SIGNOFF=$(SIGNOFF_OUT) \
+	    HANDOFF_OUT=$(CHECKS_BUILD)/handoff/dre handoff-checks
+
+handoff: dre-handoff
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# The whole sign-off run, then the project's own checks on the final views.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_OUT = $(DRE_ROOT)/build/signoff/full
-CHECKS      = $(MAKE) -f $(DRE_ROOT)/scripts/checks.mk DRE_ROOT=$(DRE_ROOT) DRE_BUILD=$(DRE_BUILD)
+# The whole sign-off run, then the project's own checks on the final views,
+# then the hand-off views and their comparison with that run. The ECO follows
+# in the same order. Every step runs, and the target fails if any of them
+# failed.
+SIGNOFF_OUT     = $(DRE_ROOT)/build/signoff/full
+ECO_SIGNOFF_OUT = $(DRE_ROOT)/build/signoff/eco
+CHECKS          = $(MAKE) -f $(DRE_ROOT)/scripts/checks.mk DRE_ROOT=$(DRE_ROOT) DRE_BUILD=$(DRE_BUILD)
 
-signoff: handoff
+signoff: gds
 	@status=0; \
 	signoff run $(DRE_ROOT)/signoff/dre.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	$(CHECKS) xcheck XCHECK_NETLIST=$(DRE_FINAL)/dre.v || status=1; \
@@ -118,12 +156,14 @@ signoff: handoff
 	$(CHECKS) vt-share VT_SHARE_INPUT=$(DRE_FINAL)/dre.odb || status=1; \
 	$(CHECKS) port-clock PORT_CLOCK_DB=$(DRE_FINAL)/dre.odb PORT_CLOCK_SPEF=$(DRE_FINAL)/dre.spef || status=1; \
 	$(MAKE) -C $(DRE_ROOT) check-floorplan CHECK_PLACED=$(DRE_FINAL)/dre.odb || status=1; \
-	$(MAKE) -C $(DRE_ROOT) eco-handoff || status=1; \
+	$(MAKE) -C $(DRE_ROOT) dre-handoff || status=1; \
+	$(MAKE) -C $(DRE_ROOT) eco || status=1; \
 	$(MAKE) -C $(DRE_ROOT) eco-src || status=1; \
-	signoff run $(DRE_ROOT)/signoff/dre_eco.toml --out $(DRE_ROOT)/build/signoff/eco -j $(THREADS) || status=1; \
+	signoff run $(DRE_ROOT)/signoff/dre_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	$(CHECKS) xcheck XCHECK_NETLIST=$(ECO_DIR)/final/dre.v || status=1; \
 	$(CHECKS) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/dre.v || status=1; \
 	$(CHECKS) vt-share VT_SHARE_INPUT=$(ECO_DIR)/final/dre.odb || status=1; \
 	$(CHECKS) port-clock PORT_CLOCK_DB=$(ECO_DIR)/final/dre.odb PORT_CLOCK_SPEF=$(ECO_DIR)/final/dre.spef || status=1; \
 	$(MAKE) -C $(DRE_ROOT) check-floorplan CHECK_PLACED=$(ECO_DIR)/final/dre.odb || status=1; \
+	$(MAKE) -C $(DRE_ROOT) eco-handoff || status=1; \
 	exit $$status

@@ -14,18 +14,18 @@ if {[info exists ::env(DRE_HANDOFF_SOURCE)]} {
 read_db $source/dre.odb
 
 set corner [lindex $corners 0]
-file mkdir $handoff
+set work   [file dirname $handoff]/handoff_model
+file mkdir $handoff $work
 
 # ==============================================================================
 # Constraints
 # ==============================================================================
 
-# The functional mode without its port drivers, because write_timing_model
-# adds the clock driver's delay to every arc
-set ::clock_tree_built 1
+# The standalone functional SDC of this corner without its port drivers,
+# because write_timing_model adds the clock driver's delay to every arc
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-read_sdc $root/constraints/dre_func.sdc
+read_sdc $handoff/dre_func_$corner.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
@@ -36,7 +36,8 @@ read_spef $source/dre.spef
 # Timing model
 # ==============================================================================
 
-write_timing_model -library_name dre_$corner -cell_name dre $handoff/dre_$corner.lib
+# The model as written is corrected to flat timing by handoff_model.tcl
+write_timing_model -library_name dre_$corner -cell_name dre $work/dre_${corner}_raw.lib
 
 # ==============================================================================
 # Abstract and pin order
