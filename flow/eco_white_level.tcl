@@ -934,7 +934,25 @@ suppress_message STA 1650
 eco_parasitics $build/start/dre.spef
 lassign [hold_frozen] held_insts held_nets
 report_corners "spliced"
+
+# The resizer stops with RSZ-3006 where it would buffer a group of loads
+# that holds a held cell, as on the unit reset net of the residual unit,
+# which no limit but the margin of 20% flags. Such nets sit out the
+# electrical repair, and sign-off judges their limits.
+set mixed_nets {}
+foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend mixed_nets $net
+            break
+        }
+    }
+}
 repair_design -slew_margin 20 -cap_margin 20
+release $mixed_nets
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 
 # The clamp sits on the add-and-clamp path from the sequencer, which had
