@@ -1,17 +1,17 @@
 name,figure,value
 dre,bench_cycles_per_pixel,34.533
-dre,cell_area_um2,11365.8
+dre,cell_area_um2,10797.3
 dre,core_area_um2,30051.7
 dre,die_area_um2,31120.1
 dre,excepted_endpoints,0
 dre,exceptions,1
-dre,hold_slack_ns,0.006197
+dre,hold_slack_ns,0.0074
 dre,period_ns,0.943
-dre,power_mw,50.1852
-dre,setup_slack_ns,0.024114
+dre,power_mw,48.3733
+dre,setup_slack_ns,0.019093
 dre,synth_cells,69524
-dre,timed_endpoints,55288
-dre,wire_length_um,435013
+dre,timed_endpoints,55484
+dre,wire_length_um,444222
 dre_eco,bench_cycles_per_pixel,34.533
 dre_eco,cell_area_um2,11379.5
 dre_eco,core_area_um2,30051.7
