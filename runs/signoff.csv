@@ -13,15 +13,15 @@ dre,synth_cells,69524
 dre,timed_endpoints,55484
 dre,wire_length_um,444222
 dre_eco,bench_cycles_per_pixel,34.533
-dre_eco,cell_area_um2,11379.5
+dre_eco,cell_area_um2,10809.7
 dre_eco,core_area_um2,30051.7
 dre_eco,die_area_um2,31120.1
 dre_eco,excepted_endpoints,0
 dre_eco,exceptions,1
-dre_eco,hold_slack_ns,0.005067
+dre_eco,hold_slack_ns,0.003791
 dre_eco,period_ns,0.943
-dre_eco,power_mw,50.1838
-dre_eco,setup_slack_ns,0.015036
+dre_eco,power_mw,48.3601
+dre_eco,setup_slack_ns,0.011693
 dre_eco,synth_cells,69653
-dre_eco,timed_endpoints,55331
-dre_eco,wire_length_um,439078
+dre_eco,timed_endpoints,55527
+dre_eco,wire_length_um,448275

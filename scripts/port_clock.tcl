@@ -228,12 +228,19 @@ if {$spef ne ""} {
     set parasitics "estimated from placement"
 }
 
-# Insertion is midway between the early and late arrival of the rising
-# edge, as in the register mean
+# Insertion is midway between the early and late arrival of the active
+# edge from that edge, as in the register mean. A scan lockup latch (DLLx)
+# closes on the rising edge but opens on the falling one, which the mean
+# counts.
 proc insertion {pin} {
-    set early [require_number [get_property $pin arrival_min_rise] "early arrival at [get_full_name $pin]"]
-    set late  [require_number [get_property $pin arrival_max_rise] "late arrival at [get_full_name $pin]"]
-    return [expr {($early + $late) / 2.0}]
+    set edge rise
+    if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set edge fall
+    }
+    set early [require_number [get_property $pin arrival_min_$edge] "early arrival at [get_full_name $pin]"]
+    set late  [require_number [get_property $pin arrival_max_$edge] "late arrival at [get_full_name $pin]"]
+    set edge_time [expr {$edge eq "fall" ? [get_property [get_clocks clk] period] / 2.0 : 0.0}]
+    return [expr {($early + $late) / 2.0 - $edge_time}]
 }
 
 set register_mean [require_number [mean_clock_arrival clk] "register mean arrival"]
