@@ -168,3 +168,63 @@ E4   The incremental round rerouted only changed nets with 0
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================
+
+4 Clock and scan recovery
+=========================
+
+The plan to size the clock tree for its load, stitch the scan chains in
+tree order, make the rebuild repeat and hand over standalone SDCs was read
+against the requirements, the released scripts and a clean rebuild of
+release 1.1 before the work began. Its findings are listed in the following
+table.
+
+==== ======== ======================================== ============================================== ==========================================
+ID   Severity Failing case                             Fix                                            Covered by
+==== ======== ======================================== ============================================== ==========================================
+C1   high     An allowance of latches in the frozen    The ``[[allow]]`` of ``scan_lockup_*``         The ECO's whole sign-off run (structure),
+              configuration alone leaves the ECO's,    latches, with its reason, stands in both       and the structure check seen to fail once
+              which includes only the locked limits,   ``signoff/dre.toml`` and                       without the allowance
+              failing on the same lockup latches       ``signoff/dre_eco.toml``
+C2   high     The tree stage's optimize_mirroring      The step is taken out of the tree stage        Three rebuilds at eight threads with
+              sorts nets of equal HPWL in pointer                                                     byte-identical tree, route and final
+              order, so that no thread count makes                                                    databases, frozen and ECO
+              the rebuild repeat
+C3   high     A lockup latch clocked from the          ``DLLx1`` clocked from the launching leaf and  Sign-off hold in shift and function at FF,
+              capturing leaf, or a ``DHLx`` on the     placed beside it                               and the own latch check seen to fail on a
+              launching one, is transparent between                                                   latch on the capturing leaf and on a
+              the edges and fails hold once the                                                       ``DHLx``
+              leaves are about 35 ps apart at FF
+C4   high     The port budgets count from the          One standalone SDC for each mode and corner,   ``make handoff`` reads each SDC back
+              reference register's arrival, which      with the reference register's late arrival     against sign-off's port-group slacks
+              differs by corner, and a source latency  under -max and its early arrival under -min    within 5 ps, then the Liberty model's
+              moves launch and capture alike                                                          against the flat netlist's
+C5   medium   The routed slew repair gives every       The routed repair judges 55 ps at TT, 5 ps     The count of buffers that the routed
+              clock pin group over 55 ps at SS a       under sign-off's limit at its corner, with a   rounds add, sign-off clock slew and the
+              BUFx12, which undoes a leaf sized for    BUFx4, and the BUFx6f leaf meets 55 ps at SS   own port clock report
+              TT and moves its sinks a stage later     at full load. The tree holds no inverter, and
+                                                       a lockup latch moves with its flip-flop
+==== ======== ======================================== ============================================== ==========================================
+
+The state of each covering test is given in the following table, from run
+18 and the tree stage of run 19 (``runs/r12_clock_scan_recovery.rst``).
+
+==== ===================================================================
+ID   Result
+==== ===================================================================
+C1   Both configurations hold the allowance, and the structure check
+     passes on run 18 and 18E. Without it the check fails on run 18
+     (98 latches not listed)
+C2   The step is out of the tree stage, and it was shown to leave no
+     wire gain after the next legalization. The three rebuilds have not
+     been run on the new tree
+C3   Sign-off hold passes in both modes at every corner on run 18 and
+     18E (worst +7.4 and +3.8 ps). The own latch check passes on run 18
+     and fails on the planted latch on the capturing leaf and on the
+     ``DHLx``
+C4   The six SDCs read back on release 1.1's databases with every port
+     group at 0.0 ps from sign-off's, and the corrected model at 0.0 ps
+     from flat timing. Not yet run on the new tree
+C5   The routed rounds of run 18 added 6 ``BUFx4`` over 21 clock pins,
+     and sign-off clock slew reads 51.7 ps at TT. The own port clock
+     report passes at SS and FF
+==== ===================================================================

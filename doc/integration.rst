@@ -36,15 +36,27 @@ View             Content
 ================ ============================================================
 GDS              Layout of the block, streamed with the platform's layer map
 LEF              Abstract with pins, obstructions and the M9 supply straps
-Liberty          Timing model of the block at SS, TT and FF, each corner
-                 written in a session of its own and without the clock
-                 port's driving cell
+Liberty          Timing model of the block at SS, TT and FF,
+                 ``dre_CORNER.lib`` for max and ``dre_CORNER_early.lib``
+                 for min delay, corrected to the flat netlist's derated
+                 port slacks under the functional SDC of that corner
 Netlist          Final Verilog netlist with scan and spare cells
 SPEF             Parasitics of the final layout, from the platform's single
                  set of extraction rules, which serves every timing corner
-SDC              ``dre_func.sdc`` and ``dre_shift.sdc``, one for each mode
+SDC              ``dre_MODE_CORNER.sdc`` for the modes func and shift at SS,
+                 TT and FF, plain SDC with the port delays counted from the
+                 reference register's late (-max) and early (-min) arrival
 Pin order        Pins by edge in the order of the layout
 ================ ============================================================
+
+Each SDC is read with ``dre.v``, ``dre.spef`` and the kit's Liberty of the
+same corner, one corner a session, keeping its propagated clock, drivers,
+loads and derates. Read that way, every port group's setup and hold slack
+equals the block's sign-off figure (release 1.1 databases). The timing
+model is exact only at those drivers and loads with the same 5% derate on
+the block, holds for the functional mode alone, and must not be used for
+scan shift. The release 1.1 views in the README's table were built before
+these files existed.
 
 Timing through the SRAM macros rests on their single typical view, derated
 in the constraints, so every figure that crosses a macro (the read paths,

@@ -181,11 +181,66 @@ depends on an input port: a gate's clock pin is a tree level ahead of the
 registers behind it, so a port path into its enable would have less than
 the port budget. The skid buffers at both edges open their data gates on
 their own registered state, and the ports reach only the D inputs of
-registers on the balanced tree. Synthesis maps every
-flip-flop to DFFHQN, and a flow stage swaps each one for SDFH and stitches
-8 chains of equal length by placement. SDFH has only an inverted output, so
-the chains invert. ``scan_out`` is tied low in the RTL and is driven by the
-chains after stitching.
+registers on the balanced tree.
+
+6.1 Clock tree
+--------------
+
+The tree is built by the tool's H-tree builder, which places the root
+buffer at every branching level and a cluster buffer at every leaf. Both
+are BUFx6f, and no dummy load is added. A leaf of up to 16 fF then takes a
+BUFx4, unless one of its pins reads over 70 ps at SS. The figures of the
+sizing are given in the following table.
+
+=========================================== ==================
+Figure                                      Value
+=========================================== ==================
+SDFHx1 clock pin                            0.49 fF
+Leaf cluster                                20 sinks, 40 um
+Leaf load, median and 90th percentile       9 and 16 fF
+BUFx6f output slew at 23 fF, SS / TT        49.6 / 32.9 ps
+BUFx4 output slew at 16 fF, SS / TT         54.1 / 35.7 ps
+Routed repair limit                         55 ps at TT
+Sign-off limit                              60 ps at TT
+=========================================== ==================
+
+The slew at SS is about 1.5 times that at TT. The routed repair rounds
+therefore take the clock slew at TT, the corner of the sign-off limit, 5 ps
+under that limit, and buffer each group of slow pins within 25 um with a
+BUFx4. A leaf sized for 55 ps at SS would need BUFx6f throughout, which drew
+1.57 mW of internal power on the workload in run 18. The tree holds no
+inverter, so the walks of the tree in the flow and in the ECO, which follow
+only buffers, reach every sink.
+
+6.2 Scan chains
+---------------
+
+Synthesis maps every flip-flop to DFFHQN, and a flow stage swaps each one
+for SDFH and stitches 8 chains of equal length by placement, for the checks
+of the placed design. SDFH has only an inverted output, so the chains
+invert. ``scan_out`` is tied low in the RTL and is driven by the chains
+after stitching.
+
+Once the tree is built, and before any hold repair, the chains are
+stitched again in tree order. The first and last flip-flop of each chain,
+the ``scan_in`` and ``scan_out`` registers at the south edge, stay as they
+are, and so does the length of each chain. The other flip-flops are
+divided west to east into the chains' shares, and each share climbs the west
+half of its stripe and comes back down the east half in bands of 30 um.
+Within a band the chain walks to the nearest leaf whose flip-flops are all
+clocked no later than the flip-flop before, by 12 ps at SS and 8 ps at FF,
+and it takes the flip-flops of a leaf, which share its net, in a short walk.
+Where no such leaf is left, the chain steps to the latest leaf of the band
+through a lockup latch.
+
+A lockup latch is a ``DLLx1`` named ``scan_lockup_CHAIN_INDEX``. Its D input
+is on the launching flip-flop's QN net, its clock pin on that flip-flop's
+own leaf net, and it is placed beside it. It is transparent while that leaf
+is low, so a shifted bit is held for half a cycle past the launching edge.
+A latch on the capturing leaf, or a ``DHLx`` on the launching one, would be
+transparent between the two edges and fail hold once the leaves are more
+than about 35 ps apart at FF. A spare flip-flop launches no latch, because
+the white level ECO moves the clock pin of a spare that it takes.
 
 7 Floorplan
 ===========

@@ -24,7 +24,10 @@ repeats it as one uninterrupted ``make signoff`` from a fresh clone of
 routed against the held wires of the untouched nets. Run 17 (and 17E)
 repeats it as one uninterrupted ``make signoff`` from a fresh clone of
 ``d4e98cd``; its frozen database is the first rebuild's of record r10, not
-run 16's (record r11). The cell areas of
+run 16's (record r11). Run 18 (and 18E) is the first build of the BUFx6f
+clock tree with tree-ordered scan chains, signed off whole, which fails
+only the new power goals, and run 19 its second attempt with BUFx4 leaves,
+stopped at global route (record r12). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -52,4 +55,7 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 16E   patch     GDS          +12.5 ps   0          +5.2 ps  0        0     11,378 um2  r10
 17    b8aa56c   GDS          +23.1 ps   0          +6.2 ps  0        0     11,365 um2  r11
 17E   patch     GDS          +14.7 ps   0          +6.2 ps  0        0     11,378 um2  r11
+18    b8aa56c   GDS          +19.1 ps   0          +7.4 ps  0        0     10,797 um2  r12
+18E   patch     GDS          +11.7 ps   0          +3.8 ps  0        0     10,810 um2  r12
+19    b8aa56c   Global route +6.1 ps    0          +15.0 ps 0        --    --          r12
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

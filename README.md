@@ -75,6 +75,25 @@ The checks of run 16 are given in the following table for both databases.
 | Project | record | pass | pass |
 | Not applicable | antenna, rebuilt, levels, faults | the kit has no antenna rules, and nothing is rebuilt | same |
 
+## Work toward release 1.2
+
+Release 1.1 is the released state. Its successor recovers clock power and
+cells at unchanged function, outline, pins and macro placement: a clock
+tree of `BUFx6f` without dummy loads (leaves of up to 16 fF on `BUFx4`),
+scan chains stitched again in tree order after the tree with `DLLx1`
+lockup latches, no `optimize_mirroring` in the tree stage, and standalone
+hand-off SDCs for each mode and corner with a timing model corrected to flat
+timing (`runs/r12_clock_scan_recovery.rst`). Run 18, the first build of the
+tree and chains with `BUFx6f` leaves, gave SIGNOFF FAIL on both databases
+for the new goals only: clock power 4.63 mW (goal 4.5), power 48.37 mW
+(goal 48.0), with 73,304 placed cells (goal 74,000), setup +19.1 ps, hold
++7.4 ps and 2,021 delay cells, 1,015 of them on scan inputs alone (7,451 and
+6,284 in release 1.1). Its second attempt, with `BUFx4` leaves, reached
+global route (setup +6.1 ps, hold +15.0 ps, no overflow) and has not been
+signed off. The rebuild's repeatability and the hand-off checks have not
+been run on the new tree, so release 1.2 is not made and `make signoff`
+fails at this commit until the goals are met.
+
 ## Targets and results
 
 Each target of the specification is given below with the figures of run
@@ -126,7 +145,7 @@ with the figures of the Release 1.1 section; the table gives B's.
 
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
+`$FLOW_HOME`, OpenSTA (`sta`, for the hand-off checks), Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
 NumPy. No PDK file is copied into the repository. The flow reads the ASAP7
 platform of `$FLOW_HOME` in place.
 
@@ -146,9 +165,9 @@ minutes) on the landing of commit `365a71f`.
 | `make bench` | Testbench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitching, placement |
 | `make cts global-route route repair final gds` | Clock tree, routing, the two repair rounds on the routed database, fill and GDS, each stage from the last |
-| `make handoff` | The hand-off views of both databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order), the ECO included |
+| `make handoff` | The hand-off views of both databases (GDS, LEF, Liberty at SS, TT and FF with an early view for hold, netlist, SPEF, a standalone SDC for each mode and corner, pin order), each SDC read back against that database's sign-off run and the Liberty model compared with flat timing; `make handoff-views` builds the frozen views alone |
 | `make eco eco-handoff` | The white level ECO on the frozen routed database (`eco/eco_layout.mk`: splice, route of the touched nets against the held wires of the others, one repair round, final views and instance report), its GDS and its hand-off views |
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to placement repeats exactly; the clock tree stage's `optimize_mirroring` breaks ties differently from run to run, so that three rebuilds gave two different databases from there on, both signed off (`runs/r11_release_rerun.rst`). Releases 1.0 and 1.1 were built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to placement repeats exactly. In release 1.1 the clock tree stage's `optimize_mirroring` broke ties differently from run to run, so that three rebuilds gave two different databases from there on, both signed off (`runs/r11_release_rerun.rst`). The step is now out of the tree stage, and three rebuilds of the new flow have not been compared yet. Releases 1.0 and 1.1 were built at eight threads.
