@@ -49,12 +49,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # ==============================================================================
 
 # $tree is 1 once the clock tree is built, so that the constraints
-# propagate the clock
-proc open_stage {database tree} {
+# propagate the clock. A stage that loads parasitics passes constrain 0 and
+# calls read_constraints once they are loaded (see there).
+proc open_stage {database tree {constrain 1}} {
     global root build platform dont_use_cells
     read_db $build/$database
     set ::clock_tree_built $tree
-    read_sdc $root/constraints/dre_flow.sdc
+    set ::constraints_read 0
+    if {$constrain} {
+        read_constraints
+    }
     source $platform/setRC.tcl
 
     # The platform leaves M8 and M9 without resistance
@@ -68,6 +72,22 @@ proc open_stage {database tree} {
     set_dont_use $dont_use_cells
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# The port budgets take their reference register (at_mean_arrival) when the
+# constraints are read, and keep it. Read before any parasitics, the choice
+# rests on clock arrivals without wires: in run 19 the routed stages took a
+# register 31 ps ahead of the mean at SS, so the flow read the m_axis_tready
+# paths +19.9 ps where sign-off, choosing on its own extraction, read
+# -11.1 ps. The routing stages therefore read the constraints once their
+# parasitics are in. They are read once a session: a second read redefines
+# the clock, which deletes the input delays that name a reference pin.
+proc read_constraints {} {
+    if {$::constraints_read} {
+        return
+    }
+    read_sdc $::root/constraints/dre_flow.sdc
+    set ::constraints_read 1
 }
 
 # Worst setup and hold slack at each corner, in ps

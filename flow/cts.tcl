@@ -54,31 +54,27 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/dre_flow.sdc
 
 # ==============================================================================
-# Leaf drive
+# Clock buffer drive
 # ==============================================================================
 
-# The builder gives every leaf the same BUFx6f, and most leaves drive about
-# 10 sinks (9 fF). A leaf of up to 16 fF takes a BUFx4, unless one of its
-# pins then reads over 70 ps at SS (about 47 ps at TT). At placement this
-# took a tenth off the clock power estimate at TT.
-set leaf_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set leaf_large [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set slow_scene [sta::find_scene ss]
-set downsized  {}
+# The builder gives every stage the same BUFx6f, and most stages drive
+# little: a leaf about 10 sinks (9 fF), a stage inside a gated branch two
+# to eight buffers (6 fF on average). Every tree buffer whose net holds up
+# to 16 fF at SS takes a BUFx4, unless one of its pins then reads over 70 ps
+# at SS (about 47 ps at TT, against sign-off's 60 ps there). Leaves alone
+# (run 19) took sign-off power from 48.37 to 48.05 mW; the 338 inner stages
+# of up to 16 fF then held 0.52 mW of internal power at 1.5 uW each, where
+# a BUFx4 leaf reads 0.6 uW.
+set drive_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set drive_large [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set slow_scene  [sta::find_scene ss]
+set downsized   {}
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $leaf_large} continue
+    if {[$inst getMaster] ne $drive_large} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
-            set leaf 0
-            break
-        }
-    }
-    if {!$leaf} continue
     if {[sta::Net_capacitance [get_nets [$net getName]] $slow_scene max] > 16e-15} continue
-    $inst swapMaster $leaf_small
+    $inst swapMaster $drive_small
     lappend downsized $inst
 }
 estimate_parasitics -placement
@@ -88,14 +84,14 @@ foreach inst $downsized {
         if {![$iterm isInputSignal]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[get_property $pin slew_max] > 70.0} {
-            $inst swapMaster $leaf_large
+            $inst swapMaster $drive_large
             incr restored
             break
         }
     }
 }
 estimate_parasitics -placement
-utl::info FLW 37 "[expr {[llength $downsized] - $restored}] leaf buffers downsized to BUFx4, $restored kept BUFx6f for slew"
+utl::info FLW 37 "[expr {[llength $downsized] - $restored}] clock buffers downsized to BUFx4, $restored kept BUFx6f for slew"
 
 # ==============================================================================
 # SRAM clock taps

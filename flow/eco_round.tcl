@@ -47,7 +47,7 @@ proc eco_net_pins {} {
 # the edits, so that only the nets that change are routed again when the
 # round is closed.
 proc eco_open {database} {
-    open_stage $database 1
+    open_stage $database 1 0
     set ::reports $::build/reports
     file mkdir $::reports
 
@@ -73,6 +73,7 @@ proc eco_parasitics {spef} {
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }
+    read_constraints
 }
 
 # ==============================================================================
@@ -218,6 +219,7 @@ proc eco_report {tag} {
     foreach corner $::corners {
         read_spef -corner $corner $::build/$tag.spef
     }
+    read_constraints
     eco_summary $tag
     report_checks -path_delay max -group_path_count 5 -digits 1 > $::reports/${tag}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $::reports/${tag}_hold.rpt

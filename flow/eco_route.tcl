@@ -45,7 +45,7 @@ if {$mode ni {held full}} {
 }
 
 set started [clock seconds]
-open_stage 6_0_edit.odb 1
+open_stage 6_0_edit.odb 1 0
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
-open_stage 5_4_eco.odb 1
+open_stage 5_4_eco.odb 1 0
 
 set block   [ord::get_db_block]
 set reports $build/reports
@@ -49,7 +49,6 @@ write_db      $final/dre.odb
 write_def     $final/dre.def
 # Fill, decap and tap cells have no logic, so the netlist leaves them out
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final/dre.v
-write_sdc     $final/dre.sdc
 
 # ==============================================================================
 # Extracted timing
@@ -62,6 +61,8 @@ write_spef $final/dre.spef
 # One read for each corner, or the fast corner keeps estimated wires
 read_spef -corner ss $final/dre.spef
 read_spef -corner ff $final/dre.spef
+read_constraints
+write_sdc     $final/dre.sdc
 report_corners "extracted"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/final_hold.rpt

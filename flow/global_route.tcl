@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
-open_stage 4_1_cts.odb 1
+open_stage 4_1_cts.odb 1 0
 
 set reports $build/reports
 file mkdir $reports
@@ -16,6 +16,7 @@ global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $reports/grt_congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints
 report_corners "global route"
 
 # ==============================================================================
