@@ -49,32 +49,46 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# The clock is propagated from here on, but the constraints are read again
+# only once the tree has its final buffers and hook-ups (below): the port
+# budgets take their reference register when they are read, and a register
+# at the mean of the bare tree is no longer at the mean of the sized one.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $root/constraints/dre_flow.sdc
+set_propagated_clock [get_clocks clk]
 
 # ==============================================================================
-# Clock buffer drive
+# Leaf drive
 # ==============================================================================
 
-# The builder gives every stage the same BUFx6f, and most stages drive
-# little: a leaf about 10 sinks (9 fF), a stage inside a gated branch two
-# to eight buffers (6 fF on average). Every tree buffer whose net holds up
-# to 16 fF at SS takes a BUFx4, unless one of its pins then reads over 70 ps
-# at SS (about 47 ps at TT, against sign-off's 60 ps there). Leaves alone
-# (run 19) took sign-off power from 48.37 to 48.05 mW; the 338 inner stages
-# of up to 16 fF then held 0.52 mW of internal power at 1.5 uW each, where
-# a BUFx4 leaf reads 0.6 uW.
-set drive_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set drive_large [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set slow_scene  [sta::find_scene ss]
-set downsized   {}
+# The builder gives every leaf the same BUFx6f, and most leaves drive about
+# 10 sinks (9 fF). A leaf of up to 16 fF takes a BUFx4, unless one of its
+# pins then reads over 70 ps at SS (about 47 ps at TT). At placement this
+# took a tenth off the clock power estimate at TT, and sign-off power from
+# 48.37 to 48.05 mW (runs 18 and 19). Two trials went further and stopped at
+# the tree stage: the inner stages of up to 16 fF downsized after the tree
+# (run 20), and a tree built of BUFx4 alone with the stages over 16 fF or
+# 70 ps taken back to BUFx6f (run 20c). Both left the sinks of one gated
+# branch up to 30 ps apart, and hold repair stopped at -5.6 and -4.3 ps at
+# FF on the m_axis_tready paths, whose setup it could not give away.
+set leaf_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_large [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set slow_scene [sta::find_scene ss]
+set downsized  {}
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $drive_large} continue
+    if {[$inst getMaster] ne $leaf_large} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+            set leaf 0
+            break
+        }
+    }
+    if {!$leaf} continue
     if {[sta::Net_capacitance [get_nets [$net getName]] $slow_scene max] > 16e-15} continue
-    $inst swapMaster $drive_small
+    $inst swapMaster $leaf_small
     lappend downsized $inst
 }
 estimate_parasitics -placement
@@ -84,14 +98,14 @@ foreach inst $downsized {
         if {![$iterm isInputSignal]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[get_property $pin slew_max] > 70.0} {
-            $inst swapMaster $drive_large
+            $inst swapMaster $leaf_large
             incr restored
             break
         }
     }
 }
 estimate_parasitics -placement
-utl::info FLW 37 "[expr {[llength $downsized] - $restored}] clock buffers downsized to BUFx4, $restored kept BUFx6f for slew"
+utl::info FLW 37 "[expr {[llength $downsized] - $restored}] leaf buffers downsized to BUFx4, $restored kept BUFx6f for slew"
 
 # ==============================================================================
 # SRAM clock taps
@@ -392,6 +406,10 @@ dict for {unit register} $units {
     }
     utl::info FLW 36 "$register offset from the mean (ps): $offsets"
 }
+# The tree now has its final buffers, so the port budgets choose their
+# reference register on it. The first read, before the tree, named no
+# reference pin, so this second read deletes none.
+read_sdc $root/constraints/dre_flow.sdc
 report_clock_skew -setup > $reports/cts_skew.rpt
 report_corners "tree built"
 
