@@ -94,9 +94,77 @@ best figure, unless the release run meets it.
 4 Release run 21
 ================
 
-RELEASE-RUN-PLACEHOLDER
+Run 21 is the release run of release 1.2: one ``make signoff THREADS=8``
+in a fresh clone with ``build/`` absent, started at commit ``7eb51be``. The
+clone was moved forward once, to commit ``195da6e``, during the tree stage:
+that commit adds only the rows of ``signoff/pending`` and a draft of this
+record, which no build stage reads, and it was in place before the first
+sign-off run began. Its figures against release 1.1 (run 17) and run 19 are
+given in the following table.
 
-5 Open
+==================================== =============== =============== =============== ===============
+Figure                               Run 17          Run 19          Run 21          Run 21E (ECO)
+==================================== =============== =============== =============== ===============
+Sign-off                             PASS            FAIL            OPEN (power)    ECO-VERDICT
+clock_power_mw (goal 4.5)            6.43            4.27            4.28            ECO-CLK
+power_mw (goal 48.0)                 50.19           48.05           48.06           ECO-PWR
+placed_cells (goal 74,000 / 74,200)  79,381          73,810          73,765          ECO-CELLS
+Setup at SS                          +23.1 ps        -11.1 ps        +8.6 ps         ECO-SETUP
+Hold at SS, TT and FF                --, --, +6.2 ps --, --, +5.8 ps +11.3, +8.9,    ECO-HOLD
+                                                                     +5.2 ps
+Clock slew at TT                     50.6 ps         53.2 ps         51.8 ps         ECO-SLEW
+Port skew (sign-off)                 96.2 ps         122.3 ps        116.0 ps        ECO-PSKEW
+Cell area                            11,365 um2      10,790 um2      10,787 um2      ECO-AREA
+Static IR drop, VDD and VSS          --              --              1.49%, 1.19%    ECO-IR
+Routed wire length (sign-off)        435,013 um      442,881 um      442,928 um      ECO-WIRE
+==================================== =============== =============== =============== ===============
+
+The tree holds 1,412 clock buffers (955 ``BUFx4``, 441 ``BUFx6f``, 16
+``BUFx12`` at the SRAM taps) and 131 clock gates. 992 nets drive registers,
+10.6 sinks each on average, and 7 to 13 buffers and gates stand between the
+port and a register (release 1.1: 1,474 ``BUFx12``, 684 dummy loads, 7 to
+10). The ``BUFx4`` are the 941 leaves that the tree stage downsized, the
+port register taps and the routed repair's buffers.
+
+Setup at SS gave 14.5 ps of release 1.1's margin away, on the same path
+class as release 1.1's second-worst path: the ``BUFx4`` leaves delay every
+register by about 16 ps at SS, the port budgets follow the mean, and the
+``m_axis_tready`` paths into ``u_stream_out/out_data`` end behind a gated
+branch. That margin bought 2.15 mW of clock power and 5,616 placed cells.
+Hold at FF is 1.0 ps below release 1.1's.
+
+DELAYS-PLACEHOLDER
+
+The routed frozen database of run 21 is shown below.
+
+.. image:: img/r13_route.png
+
+The five worst setup paths at SS and hold paths at FF of run 21's frozen
+database, with the cells of their data paths, are:
+
+========================================================= ============================================= ========= ==============================================
+Start                                                     End                                           Slack     Data path
+========================================================= ============================================= ========= ==============================================
+``m_axis_tready``                                         ``u_stream_out/out_data[29]``                 +8.6 ps   BUFx3 OR2x6 BUFx12f OA211x2 AOI21x1
+``m_axis_tready``                                         ``u_stream_out/out_data[27]``                 +8.7 ps   as above
+``m_axis_tready``                                         ``u_stream_out/out_data[32]``                 +8.9 ps   as above
+``m_axis_tready``                                         ``u_stream_out/out_data[33]``                 +9.4 ps   as above
+``m_axis_tready``                                         ``u_stream_out/out_data[2]``                  +9.5 ps   as above
+``u_stream_out/reset`` (hold, FF)                         ``u_stream_out/m_axis_tvalid``                +5.2 ps   SDFHx1 OA21x2
+``u_requant/g_stage_5[2].stored[6]``                      ``u_line_buffer/u_lbuf_l4_r3/u_macro``        +6.1 ps   SDFHx1 HB2xp67 INVx4
+``u_weight_store/u_wbank1/read_data[49]``                 ``u_mac_array/lane_weight[49]``               +7.2 ps   SDFHx1 INVx2 AO21x1
+``u_weight_store/u_wbank1/read_data[54]``                 ``u_mac_array/lane_weight[54]``               +7.6 ps   SDFHx1 INVx2 AO21x2
+``u_weight_store/u_wbank1/read_data[53]``                 ``u_mac_array/lane_weight[53]``               +7.7 ps   SDFHx1 INVx2 AO21x2
+========================================================= ============================================= ========= ==============================================
+
+ECO-PATHS-PLACEHOLDER
+
+5 Repeatability
+===============
+
+REPEAT-PLACEHOLDER
+
+6 Open
 ======
 
 OPEN-PLACEHOLDER

@@ -390,7 +390,8 @@ if {[llength $broken]} {
 # ==============================================================================
 
 # A chain steps to a later clock branch through a DLLx latch, named
-# scan_lockup_<chain>_<index>, with D on the launching flop's QN net, CLK on
+# scan_lockup_<chain>_<index>, with D on the launching flop's QN net (or
+# behind buffers of it), CLK on
 # that flop's own clock net, and its centre within 5 um (x plus y) of the
 # flop's. A DLLx on the capturing flop's net or a DHLx is open between the
 # two clock edges and fails hold in shift.
@@ -427,6 +428,23 @@ proc side_loads {net} {
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# The net that a net's driver passes on through non-inverting buffers and
+# delay cells, or the net itself. The routed repair may buffer a flop's QN
+# net and leave a lockup latch on a branch of it.
+proc buffered_source {net} {
+    for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set net [pin_net $driver A]
+    }
+    return $net
 }
 
 proc net_label {net} {
@@ -473,8 +491,8 @@ foreach latch $latches {
         lappend problems "D follows scan_in\[$chain\], not a chain flop"
     } else {
         set from [$launching getName]
-        if {[pin_net $latch D] ne [pin_net $launching QN]} {
-            lappend problems "D on [net_label [pin_net $latch D]], not on the QN net of $from"
+        if {[buffered_source [pin_net $latch D]] ne [pin_net $launching QN]} {
+            lappend problems "D on [net_label [pin_net $latch D]], not on the QN net of $from nor behind buffers of it"
         }
         set clock [pin_net $latch CLK]
         if {$clock ne [pin_net $launching CLK]} {

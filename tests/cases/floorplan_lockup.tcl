@@ -112,4 +112,18 @@ proc lockup_insert {block chain position name {master DLLx1_ASAP7_75t_L} {step 1
 for {set chain 0} {$chain < 8} {incr chain} {
     lockup_insert $placed $chain [expr {50 + 60 * $chain}] scan_lockup_${chain}_1
 }
-lockup_insert $placed 0 400 scan_lockup_0_2
+lassign [lockup_insert $placed 0 400 scan_lockup_0_2] latch
+
+# The second one behind a buffer of the launching QN net, as the routed
+# repair leaves a latch whose launching net it buffered
+set data [[$latch findITerm D] getNet]
+set buffer [odb::dbInst_create $placed [[$placed getDataBase] findMaster BUFx2_ASAP7_75t_R] scan_lockup_0_2_buffer]
+set branch [odb::dbNet_create $placed scan_lockup_0_2_d]
+[$buffer findITerm VDD] connect [$placed findNet VDD]
+[$buffer findITerm VSS] connect [$placed findNet VSS]
+[$buffer findITerm A] connect $data
+[$buffer findITerm Y] connect $branch
+[$latch findITerm D] disconnect
+[$latch findITerm D] connect $branch
+$buffer setLocation {*}[$latch getLocation]
+$buffer setPlacementStatus PLACED

@@ -50,3 +50,17 @@ lockup_insert $placed 0 -1 scan_lockup_0_9
 # Before scan_out, with no capturing flop
 set last [expr {[llength [lockup_chain $placed 5]] - 1}]
 lockup_insert $placed 5 $last scan_lockup_5_9 DLLx1_ASAP7_75t_L 0
+
+# D behind an inverter of the launching QN net, which no buffer walk passes
+lassign [lockup_insert $placed 7 940 scan_lockup_7_0] latch
+set data [[$latch findITerm D] getNet]
+set inverter [odb::dbInst_create $placed [$placed_db findMaster INVx1_ASAP7_75t_L] bad_lockup_inverter]
+set branch [odb::dbNet_create $placed bad_lockup_d]
+[$inverter findITerm VDD] connect [$placed findNet VDD]
+[$inverter findITerm VSS] connect [$placed findNet VSS]
+[$inverter findITerm A] connect $data
+[$inverter findITerm Y] connect $branch
+[$latch findITerm D] disconnect
+[$latch findITerm D] connect $branch
+$inverter setLocation {*}[$latch getLocation]
+$inverter setPlacementStatus PLACED
