@@ -67,7 +67,8 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 
 The state of each covering test is given in the following table. The
 function results are from commit ``b8aa56c``, and the layout results from
-the whole sign-off run of run 13 (``runs/signoff.csv``). A test that has not
+the whole sign-off runs of release run 21 and its ECO 21E
+(``runs/signoff.csv``). A test that has not
 run yet says so.
 
 ==== ===================================================================
@@ -77,17 +78,20 @@ R1   ``test=stripes`` passes
 R2   ``test=reset`` and ``test=resets`` pass, and sign-off gatesim passes
      every run on the synthesized and final netlists from three random
      starts and from all ones (22 of 22)
-R3   Sign-off power reads 50.2 mW with the stated macro power, and static
-     IR drop passes on both rails (run 9)
-R4   The 11 frozen cases (field 0) pass unchanged on the patched RTL.
-     Not yet run on the ECO netlist
+R3   Sign-off power reads 48.06 mW (frozen) and 48.05 mW (ECO) with the
+     stated macro power, and static IR drop passes on both rails at
+     1.49% and 1.19% (runs 21 and 21E)
+R4   The 11 frozen cases (field 0) pass unchanged on the patched RTL
+     (sign-off bench) and on the ECO's synthesized and final netlists
+     from three random starts and from all ones (sign-off gatesim, 24 of
+     24 with ``test=white``, run 21E)
 R5   ``test=workload`` passes
 R6   ``test=workload`` passes, and the RTL assertion never fires
-R7   ``test=white`` passes on the patched RTL (finding E1). Not yet run
-     on the ECO netlist
+R7   ``test=white`` passes on the patched RTL (finding E1) and on the
+     ECO's synthesized and final netlists (sign-off gatesim, run 21E)
 R8   Spare pools with SDFH are on the chains, and the scan shift
-     simulation of the final netlist passes through all 8 chains (run 13).
-     The scan shift simulation of the ECO netlist has not been run
+     simulation passes through all 8 chains and their 102 lockup latches
+     on the final netlists of both databases (runs 21 and 21E)
 R9   Floorplan check passes at 53.07% on the frozen netlist
 R10  Counted in run record R01. Requantization is 28,176 cells, over the
      new budget too (Section 12 of the specification)
@@ -141,17 +145,18 @@ ID   Result
 ==== ===================================================================
 E1   ``test=white`` passes on the patched RTL (12 of 12 runs), and the
      sign-off gatesim runs every bench run on the ECO's final netlist
-     (run 14E: 24 of 24 runs pass from three random starts and from
-     all ones)
+     (run 14E, and again run 21E: 24 of 24 runs pass from three random
+     starts and from all ones)
 E2   The ECO script takes 144 cells from the patched synthesis and
      reuses 21 spares under the new register names. Sign-off equiv of
      the final netlist against the resynthesized patched RTL passes
-     (run 14E)
+     (run 14E; run 21E with 165 cells added)
 E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
      register leaf net through a buffer, 6.3 ps from the register mean
      by the script's measure. Sign-off clocks (slew and port skew) and
      the scan shift through 8 chains pass on the ECO (run 14E: clock
-     slew 47.8 ps at TT, port skew 27.6 ps at SS)
+     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 21E: 51.8 ps and
+     27.4 ps)
 E4   The incremental round rerouted only changed nets with 0
      violations in the frozen flow's repair rounds (62 nets in run 12, 82
      and 6 in run 13, 94 and 4 in run 14) and in the ECO on run 9. On
@@ -164,7 +169,8 @@ E4   The incremental round rerouted only changed nets with 0
      violations. Run 16E: nets_rerouted 266 against the goal of 300,
      sign-off routing and drc pass (``runs/r10_held_eco_route.rst``);
      run 17E: 285, with the same checks passing
-     (``runs/r11_release_rerun.rst``)
+     (``runs/r11_release_rerun.rst``); run 21E: 274
+     (``runs/r13_release_1_2.rst``)
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================
@@ -205,26 +211,33 @@ C5   medium   The routed slew repair gives every       The routed repair judges 
                                                        a lockup latch moves with its flip-flop
 ==== ======== ======================================== ============================================== ==========================================
 
-The state of each covering test is given in the following table, from run
-18 and the tree stage of run 19 (``runs/r12_clock_scan_recovery.rst``).
+The state of each covering test is given in the following table, from the
+release run 21 and its ECO 21E (``runs/r13_release_1_2.rst``).
 
 ==== ===================================================================
 ID   Result
 ==== ===================================================================
 C1   Both configurations hold the allowance, and the structure check
-     passes on run 18 and 18E. Without it the check fails on run 18
-     (98 latches not listed)
+     passes on runs 21 and 21E (102 latches listed). Without it the check
+     failed on run 18 (98 latches not listed)
 C2   The step is out of the tree stage, and it was shown to leave no
-     wire gain after the next legalization. The three rebuilds have not
-     been run on the new tree
-C3   Sign-off hold passes in both modes at every corner on run 18 and
-     18E (worst +7.4 and +3.8 ps). The own latch check passes on run 18
-     and fails on the planted latch on the capturing leaf and on the
-     ``DHLx``
-C4   The six SDCs read back on release 1.1's databases with every port
-     group at 0.0 ps from sign-off's, and the corrected model at 0.0 ps
-     from flat timing. Not yet run on the new tree
-C5   The routed rounds of run 18 added 6 ``BUFx4`` over 21 clock pins,
-     and sign-off clock slew reads 51.7 ps at TT. The own port clock
-     report passes at SS and FF
+     wire gain after the next legalization. Three rebuilds at eight
+     threads gave byte-identical ``4_1_cts.odb``, ``5_2_route.odb`` and
+     final frozen databases; two of the three ECO builds were
+     byte-identical, and the third (a repair round run again after it
+     was stopped for memory) differed from its detailed route on, cause
+     not found
+C3   Sign-off hold passes in both modes at every corner on runs 21 and
+     21E (worst +5.2 and +5.6 ps, at FF). The own latch check passes on
+     both (since commit ``a04b292``, which lets D sit behind buffers of
+     the launching QN net) and fails on the planted latch on the
+     capturing leaf, on the ``DHLx`` and on one behind an inverter
+C4   On both databases of run 21 the six SDCs read back with every port
+     group at 0.0 ps from sign-off's, and the corrected models at 0.0 ps
+     from flat timing; the bad SDC and the bad model fail. The model is
+     corrected at the operating point that the check uses, so the check
+     is not independent of the correction
+C5   Sign-off clock slew reads 51.8 ps at TT on runs 21 and 21E, and the
+     own port clock report passes at SS and FF on both (run 18's routed
+     rounds added 6 ``BUFx4`` over 21 clock pins)
 ==== ===================================================================

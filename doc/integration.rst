@@ -52,11 +52,11 @@ Pin order        Pins by edge in the order of the layout
 Each SDC is read with ``dre.v``, ``dre.spef`` and the kit's Liberty of the
 same corner, one corner a session, keeping its propagated clock, drivers,
 loads and derates. Read that way, every port group's setup and hold slack
-equals the block's sign-off figure (release 1.1 databases). The timing
+equals the block's sign-off figure (release 1.1 databases, and both
+databases of release 1.2, run 21). The timing
 model is exact only at those drivers and loads with the same 5% derate on
 the block, holds for the functional mode alone, and must not be used for
-scan shift. The release 1.1 views in the README's table were built before
-these files existed.
+scan shift. The release 1.1 views were built before these files existed.
 
 Timing through the SRAM macros rests on their single typical view, derated
 in the constraints, so every figure that crosses a macro (the read paths,
@@ -66,10 +66,11 @@ the macro clock offset, power and IR drop) is an estimate.
 ==========
 
 The block has one clock, ``clk``, with a period of 943 ps in the function
-mode and 5.0 ns in the shift mode. Its tree has 7 to 10 buffers between the
-port and each register, 131 clock gates and 1,077 leaf nets of 9.7 sinks on
-average. The SRAM clock pins hang on the register tree through buffers of
-their own. The insertion delays of the frozen database of the release run (run 16),
+mode and 5.0 ns in the shift mode. Its tree has 7 to 13 buffers and gates
+between the port and each register, 131 clock gates and 992 leaf nets of
+10.6 sinks on average, built of ``BUFx4`` leaves and ``BUFx6f`` stages. The
+SRAM clock pins hang on the register tree through buffers of their own. The
+insertion delays of the frozen database of release 1.2 (run 21),
 from the project's clock report on the extracted parasitics, are given in
 the following table.
 The SoC must balance its clock to the mean arrival at the registers, since
@@ -78,25 +79,24 @@ the port budgets are measured from it.
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
-Mean arrival at the registers       377.0 ps     223.1 ps
-Skew over all registers             151.1 ps     100.8 ps
-Port registers against the mean     -24.3 to     -14.3 to
-                                    +28.4 ps     +18.4 ps
-SRAM clock pins against the mean    -89.6 to     -54.6 to
-                                    +26.9 ps     +19.0 ps
+Mean arrival at the registers       377.5 ps     210.0 ps
+Port registers against the mean     -29.9 to     -17.2 to
+                                    +19.1 ps     +8.6 ps
+SRAM clock pins against the mean    -70.6 to     -41.6 to
+                                    +60.2 ps     +40.8 ps
 =================================== ============ ============
 
-The skew over all registers is large because the gated branches are built
-early or late on purpose, to meet setup and hold between units. The port
+Sign-off reads 196.8 ps of clock skew over all registers, large because
+the gated branches are built early or late on purpose, to meet setup and
+hold between units. The port
 registers, which the SoC sees, are held within the 47.15 ps of the
 specification. The plan's SRAM clock lead of about 100 ps is not reached (a
-mean of 20.4 ps ahead at SS), and the read paths meet timing without it.
+mean of 3.8 ps after the register mean at SS), and the read paths meet
+timing without it.
 
-A rebuild of the frozen database can also give the one of run 17
-(``runs/r11_release_rerun.rst``), whose figures lie within 0.3 ps of the
-table's: a mean arrival of 377.1 ps at SS, a skew of 151.4
-ps, port registers at -24.1 to +28.3 ps (SS) and -14.2 to +18.4 ps (FF),
-and SRAM clock pins at -89.8 to +26.9 ps (SS).
+Three rebuilds of release 1.2 gave the same frozen database byte for byte
+(``runs/r13_release_1_2.rst``), so these figures hold for any rebuild at
+eight threads.
 
 4 Timing at the boundary
 ========================
@@ -140,9 +140,12 @@ clamp to 1023.
 
 ``scan_en`` at 1 shifts 8 chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. The chains have equal length to within one flip-flop and
-invert between flip-flops, since SDFH has only an inverted output. Every
-clock gate is transparent while ``scan_en`` is 1. The shift mode is timed
-at 5.0 ns.
+invert between flip-flops, since SDFH has only an inverted output. They
+are ordered by the clock tree, and where a chain steps to a later clock
+branch it passes a ``DLLx1`` lockup latch clocked from the launching leaf
+(102 in release 1.2), which holds a bit for half a cycle and does not invert
+it. Every clock gate is transparent while ``scan_en`` is 1. The shift mode
+is timed at 5.0 ns.
 
 8 Spare cells
 =============
@@ -157,8 +160,10 @@ lists.
 ===================
 
 The power of the frozen database on the bench's workload at TT and 943 ps
-is 50.2 mW, and the static IR drop is 1.58% of VDD (11.0 mV) and 1.21% on
-VSS, against the specification's 2% a rail (run 14, sign-off). The SRAM
+is 48.06 mW, 4.28 mW of it in the clock network, and the static IR drop is
+1.49% of VDD (10.4 mV) and 1.19% on VSS, against the specification's 2% a
+rail (run 21, sign-off). Release 1.2's goal of at most 48.0 mW is missed by
+0.06 mW and stands open in ``signoff/pending``. The SRAM
 macros have no power view, so their power is the stated 25.0 mW and both
 figures are estimates. The ECO database adds about 150 cells and does not
 change these figures by more than the record's 2%.
@@ -168,11 +173,11 @@ change these figures by more than the record's 2%.
 
 Both databases are judged by the ``signoff`` command with the same locked
 limits (``signoff/dre.toml`` and ``signoff/dre_eco.toml``). The state of
-each at release 1.1 is given in the README, and every item that is not
+each at release 1.2 is given in the README, and every item that is not
 met is a row of ``signoff/pending`` with its best figure and cause. Not
 judged by sign-off are the inside of the SRAM macros, which are black
-boxes in DRC and LVS and typical-only in timing, and 31,035 DRC markers in
-17 rules that stock blocks break too.
+boxes in DRC and LVS and typical-only in timing, and 30,517 DRC markers in
+17 rules that stock blocks break too (run 21).
 
 The ECO database's new cells sit under two module levels that the frozen
 database did not have (``u_residual/u_white_clamp`` and

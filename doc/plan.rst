@@ -212,6 +212,23 @@ BUFx4. A leaf sized for 55 ps at SS would need BUFx6f throughout, which drew
 inverter, so the walks of the tree in the flow and in the ECO, which follow
 only buffers, reach every sink.
 
+The frozen database of release 1.2 (run 21) has 1,412 clock buffers: 941
+``BUFx4`` leaves and 14 other ``BUFx4`` (port register taps and the routed
+repair), 441 ``BUFx6f`` (root, trunk, the stages of the gated branches and
+the leaves over 16 fF) and 16 ``BUFx12`` at the SRAM taps, with 131 clock
+gates. 992 nets drive registers, with 10.6 sinks each on average, and 7 to
+13 buffers and gates stand between the port and a register. Downsizing the
+inner stages as well was tried and dropped: stages of one gated branch that
+stay ``BUFx6f`` beside others that take a ``BUFx4`` pull its sinks apart,
+and hold repair could not close the ``m_axis_tready`` paths
+(``runs/r13_release_1_2.rst``).
+
+The port budgets are counted from a reference register near the mean
+arrival, which is chosen when the constraints are read. The tree stage
+reads them once the tree has its final buffers, and every routing stage
+once its parasitics are loaded, so that the flow and sign-off count from
+registers of the same arrival.
+
 6.2 Scan chains
 ---------------
 
@@ -234,7 +251,8 @@ Where no such leaf is left, the chain steps to the latest leaf of the band
 through a lockup latch.
 
 A lockup latch is a ``DLLx1`` named ``scan_lockup_CHAIN_INDEX``. Its D input
-is on the launching flip-flop's QN net, its clock pin on that flip-flop's
+is on the launching flip-flop's QN net (the routed repair may leave it
+behind a buffer of that net), its clock pin on that flip-flop's
 own leaf net, and it is placed beside it. It is transparent while that leaf
 is low, so a shifted bit is held for half a cycle past the launching edge.
 A latch on the capturing leaf, or a ``DHLx`` on the launching one, would be

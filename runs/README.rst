@@ -27,7 +27,13 @@ repeats it as one uninterrupted ``make signoff`` from a fresh clone of
 run 16's (record r11). Run 18 (and 18E) is the first build of the BUFx6f
 clock tree with tree-ordered scan chains, signed off whole, which fails
 only the new power goals, and run 19 its second attempt with BUFx4 leaves,
-stopped at global route (record r12). The cell areas of
+stopped at global route (record r12). Run 19 was later built whole in a
+fresh clone and its frozen database signed off, where setup failed (record
+r13). Runs 20 and 20c are the third attempt at the power goal, stopped at
+the tree stage and at global route since hold repair did not close, and run
+21 (and 21E) is the release run of release 1.2, one ``make signoff`` in a
+fresh clone, giving SIGNOFF OPEN on both databases with only the power goal
+open (record r13). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -57,5 +63,9 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 17E   patch     GDS          +14.7 ps   0          +6.2 ps  0        0     11,378 um2  r11
 18    b8aa56c   GDS          +19.1 ps   0          +7.4 ps  0        0     10,797 um2  r12
 18E   patch     GDS          +11.7 ps   0          +3.8 ps  0        0     10,810 um2  r12
-19    b8aa56c   Global route +6.1 ps    0          +15.0 ps 0        --    --          r12
+19    b8aa56c   GDS          -11.1 ps   -0.24 ns   +5.8 ps  0        0     10,790 um2  r13
+20    b8aa56c   Global route -0.7 ps    -0.001 ns  -5.3 ps  --       --    --          r13
+20c   b8aa56c   Global route -25.5 ps   -0.09 ns   -4.4 ps  --       --    --          r13
+21    b8aa56c   GDS          +8.6 ps    0          +5.2 ps  0        0     10,787 um2  r13
+21E   patch     GDS          +8.8 ps    0          +5.6 ps  0        0     10,799 um2  r13
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

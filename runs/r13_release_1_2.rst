@@ -105,18 +105,18 @@ given in the following table.
 ==================================== =============== =============== =============== ===============
 Figure                               Run 17          Run 19          Run 21          Run 21E (ECO)
 ==================================== =============== =============== =============== ===============
-Sign-off                             PASS            FAIL            OPEN (power)    ECO-VERDICT
-clock_power_mw (goal 4.5)            6.43            4.27            4.28            ECO-CLK
-power_mw (goal 48.0)                 50.19           48.05           48.06           ECO-PWR
-placed_cells (goal 74,000 / 74,200)  79,381          73,810          73,765          ECO-CELLS
-Setup at SS                          +23.1 ps        -11.1 ps        +8.6 ps         ECO-SETUP
-Hold at SS, TT and FF                --, --, +6.2 ps --, --, +5.8 ps +11.3, +8.9,    ECO-HOLD
-                                                                     +5.2 ps
-Clock slew at TT                     50.6 ps         53.2 ps         51.8 ps         ECO-SLEW
-Port skew (sign-off)                 96.2 ps         122.3 ps        116.0 ps        ECO-PSKEW
-Cell area                            11,365 um2      10,790 um2      10,787 um2      ECO-AREA
-Static IR drop, VDD and VSS          --              --              1.49%, 1.19%    ECO-IR
-Routed wire length (sign-off)        435,013 um      442,881 um      442,928 um      ECO-WIRE
+Sign-off                             PASS            FAIL            OPEN (power)    OPEN (power)
+clock_power_mw (goal 4.5)            6.43            4.27            4.28            4.28
+power_mw (goal 48.0)                 50.19           48.05           48.06           48.05
+placed_cells (goal 74,000 / 74,200)  79,381          73,810          73,765          73,888
+Setup at SS                          +23.1 ps        -11.1 ps        +8.6 ps         +8.8 ps
+Hold at SS, TT and FF                --, --, +6.2 ps --, --, +5.8 ps +11.3, +8.9,    +9.2, +9.8,
+                                                                     +5.2 ps         +5.6 ps
+Clock slew at TT                     50.6 ps         53.2 ps         51.8 ps         51.8 ps
+Port skew (sign-off, worst mode)     96.2 ps         122.3 ps        116.0 ps        115.7 ps
+Cell area                            11,365 um2      10,790 um2      10,787 um2      10,799 um2
+Static IR drop, VDD and VSS          --              --              1.49%, 1.19%    1.49%, 1.19%
+Routed wire length (sign-off)        435,013 um      442,881 um      442,928 um      446,969 um
 ==================================== =============== =============== =============== ===============
 
 The tree holds 1,412 clock buffers (955 ``BUFx4``, 441 ``BUFx6f``, 16
@@ -133,7 +133,30 @@ register by about 16 ps at SS, the port budgets follow the mean, and the
 branch. That margin bought 2.15 mW of clock power and 5,616 placed cells.
 Hold at FF is 1.0 ps below release 1.1's.
 
-DELAYS-PLACEHOLDER
+The port skew figure is sign-off's worst over both modes, from the shift
+mode (limit 250 ps). In the function mode the port registers lie within
+27.4 ps of the register mean at SS (limit 47.15 ps) on the ECO database.
+The frozen database holds 2,511 delay cells, 1,033 of them feeding only
+scan inputs (release 1.1: 7,451 and 6,284), and 102 lockup latches. The ECO
+added 165 cells (at most 180), removed 42 spares and rerouted 274 nets (at
+most 300).
+
+Own checks on both databases of run 21: four-state reset (xcheck), scan
+shift through all 8 chains with their 102 latches, SLVT share (26.39% and
+26.44%), port clock report (frozen -29.9 to +19.1 ps at SS around a mean of
+377.5 ps, -17.2 to +8.6 ps at FF around 210.0 ps; ECO -27.4 to +18.8 ps at
+SS) and the hand-off checks (six standalone SDCs within 0.0 ps of sign-off
+in every port group, the three Liberty models within 0.0 ps of flat timing,
+and the bad SDC and bad model cases failing as they must) pass. The
+floorplan and scan check failed in the run on ``scan_lockup_4_52``: the
+routed repair had buffered the QN net of ``u_line_buffer/read_address[0]``,
+which also drives functional loads, and left the latch behind that buffer,
+where the check wanted D on the QN net itself. The check now follows
+non-inverting buffers back from D (commit ``a04b292``, with a correct latch
+behind a buffer that must pass and one behind an inverter that must fail),
+and on run 21's frozen final database it passes (8 chains, 102 latches).
+Run 21's ``make signoff`` therefore exited with an error, from that own
+check alone.
 
 The routed frozen database of run 21 is shown below.
 
@@ -157,14 +180,57 @@ Start                                                     End                   
 ``u_weight_store/u_wbank1/read_data[53]``                 ``u_mac_array/lane_weight[53]``               +7.7 ps   SDFHx1 INVx2 AO21x2
 ========================================================= ============================================= ========= ==============================================
 
-ECO-PATHS-PLACEHOLDER
+The five worst setup paths at SS of run 21E are the same ``m_axis_tready``
+paths (+8.8, +8.9, +9.0, +9.5 and +9.6 ps, same cells). Its five worst
+hold paths at FF are:
+
+========================================================= ============================================= ========= ==============================================
+Start                                                     End                                           Slack     Data path
+========================================================= ============================================= ========= ==============================================
+``u_stream_out/reset``                                    ``u_stream_out/m_axis_tvalid``                +5.6 ps   SDFHx1 OA21x2
+``reset_unit[0]``                                         ``u_mac_array/g_operand[4].luma``             +6.0 ps   SDFHx1, direct
+``u_mac_array/g_column[4].g_lane[2].u_mac/product[17]``   ``u_weight_store/bank_data[26]``              +7.3 ps   SDFHx1, direct
+``u_requant/g_stage_5[2].stored[6]``                      ``u_line_buffer/u_lbuf_l4_r3/u_macro``        +7.4 ps   SDFHx1 HB2xp67 INVx4
+``s_axis_tdata[7]``                                       ``u_stream_in/head[7]``                       +7.8 ps   HB2xp67 BUFx2 AO21x1
+========================================================= ============================================= ========= ==============================================
 
 5 Repeatability
 ===============
 
-REPEAT-PLACEHOLDER
+Commit ``7eb51be`` was built three times at 8 threads on this machine: run
+21, a second fresh clone running ``make eco``, and the working build from
+its unchanged placement (whose stages up to placement are those of release
+1.1, repeated exactly before). The comparison is given in the following
+table.
+
+========================= ====================== ===========================================
+Database                  Builds equal           Note
+========================= ====================== ===========================================
+``4_1_cts.odb``           3 of 3                 also equal to the trial build of the tree
+``5_1_grt.odb``           3 of 3
+``5_2_route.odb``         3 of 3
+Final frozen ``dre.odb``  3 of 3                 netlist equal; GDS and SPEF differ only in
+                                                 their date stamps
+ECO ``6_1_route.odb``     3 of 3
+ECO final ``dre.odb``     2 of 3                 see below
+========================= ====================== ===========================================
+
+The working build's ECO repair round was stopped once by the kernel for lack
+of memory, with three builds running, and was run again. From identical
+inputs (``6_1_route.odb`` and an extraction equal but for its date) it
+repaired the same cells, and its detailed route then diverged at track
+assignment (33,278 vertical wires against 33,200 in the two clones, 60
+violations after the first pass against 57), so its final ECO database
+differs. The cause was not found.
 
 6 Open
 ======
 
-OPEN-PLACEHOLDER
+- power_mw misses its goal by 0.062 mW (frozen) and 0.047 mW (ECO); it
+  stands in ``signoff/pending`` after three attempts, so both databases
+  are SIGNOFF OPEN, not signed off.
+- Run 21's ``make signoff`` exited with an error from the floorplan check's
+  old latch rule; the corrected check passes on run 21's databases, but no
+  uninterrupted ``make signoff`` of the release commit has been run.
+- The third ECO build differed from the other two (section 5).
+- Setup at SS is 14.5 ps below release 1.1's.

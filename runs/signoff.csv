@@ -1,27 +1,27 @@
 name,figure,value
 dre,bench_cycles_per_pixel,34.533
-dre,cell_area_um2,10797.3
+dre,cell_area_um2,10787.3
 dre,core_area_um2,30051.7
 dre,die_area_um2,31120.1
 dre,excepted_endpoints,0
 dre,exceptions,1
-dre,hold_slack_ns,0.0074
+dre,hold_slack_ns,0.005249
 dre,period_ns,0.943
-dre,power_mw,48.3733
-dre,setup_slack_ns,0.019093
+dre,power_mw,48.0617
+dre,setup_slack_ns,0.008625
 dre,synth_cells,69524
-dre,timed_endpoints,55484
-dre,wire_length_um,444222
+dre,timed_endpoints,55492
+dre,wire_length_um,442928
 dre_eco,bench_cycles_per_pixel,34.533
-dre_eco,cell_area_um2,10809.7
+dre_eco,cell_area_um2,10799.5
 dre_eco,core_area_um2,30051.7
 dre_eco,die_area_um2,31120.1
 dre_eco,excepted_endpoints,0
 dre_eco,exceptions,1
-dre_eco,hold_slack_ns,0.003791
+dre_eco,hold_slack_ns,0.005602
 dre_eco,period_ns,0.943
-dre_eco,power_mw,48.3601
-dre_eco,setup_slack_ns,0.011693
+dre_eco,power_mw,48.0465
+dre_eco,setup_slack_ns,0.008766
 dre_eco,synth_cells,69653
-dre_eco,timed_endpoints,55527
-dre_eco,wire_length_um,448275
+dre_eco,timed_endpoints,55535
+dre_eco,wire_length_um,446969

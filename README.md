@@ -11,6 +11,75 @@ array and 16 SRAM macros.
 
 ![Routed DRE, run 16](doc/img/dre_layout.png)
 
+## Release 1.2
+
+Release 1.2 (tag `v1.2`) recovers clock power and cells at unchanged
+function, RTL, outline, pins, pin order and macro placement
+(`runs/r12_clock_scan_recovery.rst`, `runs/r13_release_1_2.rst`):
+
+- a clock tree of `BUFx6f` without dummy loads, whose 941 leaves of up to
+  16 fF take a `BUFx4` (release 1.1: 1,474 `BUFx12` and 684 dummy loads);
+- scan chains stitched again in tree order after the tree and before hold
+  repair, with 102 `DLLx1` lockup latches listed under `[[allow]]`;
+- no `optimize_mirroring` in the tree stage, so that rebuilds repeat;
+- port budgets whose reference register the flow chooses as sign-off does,
+  once the tree has its final buffers and each routing stage its
+  parasitics;
+- standalone hand-off SDCs for each mode and corner, read back against
+  sign-off, and a Liberty model corrected to flat timing.
+
+Its release run is run 21: one `make signoff THREADS=8` in a fresh clone
+with `build/` absent and an empty HOME, started at commit `7eb51be` and moved
+forward once, during the tree stage, to `195da6e`, which adds only the rows
+of `signoff/pending` and a draft of the record, read by no build stage. It
+rebuilt the frozen block from RTL to GDS, its hand-off views, the white
+level ECO and its views, and ran both sign-off runs and the own checks on
+both, in 3 h 15 min.
+
+| Database | Sign-off | Own checks | State |
+|---|---|---|---|
+| Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF OPEN** (28 passed, 5 N/A; open: goals, power_mw 48.062 of 48.0) | all pass (floorplan check at commit `a04b292`, see below) | not signed off: one goal open |
+| ECO (`dre_eco`, white level change) | **SIGNOFF OPEN** (29 passed, 4 N/A; open: goals, power_mw 48.047 of 48.0) | all pass (as above) | not signed off: one goal open |
+
+| Figure | Release 1.1 (run 17) | Release 1.2 (run 21) | ECO (run 21E) | Goal |
+|---|---|---|---|---|
+| clock_power_mw | 6.43 | 4.28 | 4.28 | at most 4.5 |
+| power_mw | 50.19 | 48.06 | 48.05 | at most 48.0 (open) |
+| placed_cells | 79,381 | 73,765 | 73,888 | at most 74,000 / 74,200 |
+| Setup at SS | +23.1 ps | +8.6 ps | +8.8 ps | at least 0 |
+| Hold at FF | +6.2 ps | +5.2 ps | +5.6 ps | at least 0 |
+| Delay cells, of them on scan inputs only | 7,451 / 6,284 | 2,511 / 1,033 | 2,531 / 1,042 | (own figure) |
+| ECO cells added, nets rerouted | 167, 285 | -- | 165, 274 | at most 180, 300 |
+
+The power goal is missed by 0.062 and 0.047 mW after three attempts and
+stays in `signoff/pending` with its best figure (48.054 mW, run 19) and
+what limits it: downsizing the remaining `BUFx6f` (trunk and gated-branch
+stages) pulled the sinks of one gated branch apart, and hold repair could
+not close the `m_axis_tready` paths (runs 20 and 20c). 25.0 mW of the total
+is the SRAMs' stated power. Setup at SS gave 14.5 ps of release 1.1's
+margin to the slower `BUFx4` leaves on the same `m_axis_tready` path class,
+for 2.15 mW of clock power and 5,616 cells.
+
+Run 21's `make signoff` exited with an error from one own check: the
+floorplan and scan check wanted each lockup latch's D on its launching QN
+net, and the routed repair had left `scan_lockup_4_52` behind a buffer of
+that net. The check now follows buffers back from D (commit `a04b292`,
+seen to pass a latch behind a buffer and to fail one behind an inverter),
+and passes on both of run 21's databases. Release 1.2 adds to the run only
+that check, the records and the documents; no uninterrupted `make signoff`
+of the release commit itself has been run.
+
+Three rebuilds of commit `7eb51be` at eight threads (run 21, a clone
+running `make eco`, and the working build from the unchanged placement)
+gave byte-identical `4_1_cts.odb`, `5_1_grt.odb`, `5_2_route.odb` and final
+frozen databases and netlists; their GDS and SPEF differ only in their date
+stamps. Two of the three ECO builds (run 21E and the clone) gave
+byte-identical ECO databases; the third, in the working build, whose repair
+round had first been stopped for lack of memory and was run again, came out
+different from the repair round's detailed route on (track assignment
+placed 33,278 vertical wires against 33,200), from identical inputs. The
+cause was not found, so the ECO's repeatability is shown two times of three.
+
 ## Release 1.1
 
 Release 1.1 is commit `8060546` (tag `v1.1`), and its release run is run
@@ -75,60 +144,39 @@ The checks of run 16 are given in the following table for both databases.
 | Project | record | pass | pass |
 | Not applicable | antenna, rebuilt, levels, faults | the kit has no antenna rules, and nothing is rebuilt | same |
 
-## Work toward release 1.2
-
-Release 1.1 is the released state. Its successor recovers clock power and
-cells at unchanged function, outline, pins and macro placement: a clock
-tree of `BUFx6f` without dummy loads (leaves of up to 16 fF on `BUFx4`),
-scan chains stitched again in tree order after the tree with `DLLx1`
-lockup latches, no `optimize_mirroring` in the tree stage, and standalone
-hand-off SDCs for each mode and corner with a timing model corrected to flat
-timing (`runs/r12_clock_scan_recovery.rst`). Run 18, the first build of the
-tree and chains with `BUFx6f` leaves, gave SIGNOFF FAIL on both databases
-for the new goals only: clock power 4.63 mW (goal 4.5), power 48.37 mW
-(goal 48.0), with 73,304 placed cells (goal 74,000), setup +19.1 ps, hold
-+7.4 ps and 2,021 delay cells, 1,015 of them on scan inputs alone (7,451 and
-6,284 in release 1.1). Its second attempt, with `BUFx4` leaves, reached
-global route (setup +6.1 ps, hold +15.0 ps, no overflow) and has not been
-signed off. The rebuild's repeatability and the hand-off checks have not
-been run on the new tree, so release 1.2 is not made and `make signoff`
-fails at this commit until the goals are met.
-
 ## Targets and results
 
 Each target of the specification is given below with the figures of run
-16, the release run of release 1.1. Figures that rest on the SRAMs' typical-only views
-(timing through a macro, power, IR) are estimates.
+21, the release run of release 1.2. Figures that rest on the SRAMs'
+typical-only views (timing through a macro, power, IR) are estimates.
 
-| Target | Limit | Frozen (run 16) | ECO (run 16E) | Source |
+| Target | Limit | Frozen (run 21) | ECO (run 21E) | Source |
 |---|---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +24.1 ps | +12.5 ps | sign-off |
-| Hold at SS, TT and FF | 0 ps | +12.9, +10.5 and +6.2 ps | +8.8, +7.6 and +5.2 ps | sign-off |
-| Clock pin slew | 60 ps | 50.6 ps | 50.6 ps | sign-off |
-| Port registers against the register mean | 47.15 ps | -24.3 to +28.4 ps at SS, -14.3 to +18.4 ps at FF | -24.2 to +28.3 ps at SS, -14.2 to +18.4 ps at FF | own script |
-| Signal slew | 320 ps | 282.1 ps at SS | 282.1 ps at SS | sign-off |
+| Clock, setup at SS with OCV | 943 ps | +8.6 ps | +8.8 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +11.3, +8.9 and +5.2 ps | +9.2, +9.8 and +5.6 ps | sign-off |
+| Clock pin slew | 60 ps | 51.8 ps | 51.8 ps | sign-off |
+| Port registers against the register mean | 47.15 ps | -29.9 to +19.1 ps at SS, -17.2 to +8.6 ps at FF | -27.4 to +18.8 ps at SS, -13.4 to +8.9 ps at FF | own script |
+| Signal slew | 320 ps | 287.8 ps at SS | 287.8 ps at SS | sign-off |
 | Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | 34.53 | `test=workload` |
 | Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | 40 | R01 |
-| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 79,382 placed | 69,653 synthesized, 79,506 placed | sign-off, own script |
+| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 73,765 placed | 69,653 synthesized, 73,888 placed | sign-off |
 | Starting utilization | 53% | 53.07% | unchanged | floorplan check |
 | Outline | 2:1 rectangle, fixed at freeze | die 249.48 x 124.74 um (31,120.1 um2) | unchanged | sign-off goal |
-| SLVT share | at most 32% | 24.88% | 24.92% | own script |
+| SLVT share | at most 32% | 26.39% | 26.44% | own script |
 | Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 router violations | as planned, 0 router violations | flow, sign-off routing |
-| Static IR drop | 2% a rail | 1.58% (11.0 mV) | 1.58% (11.0 mV) | sign-off |
-| Power on the workload | no limit, input to the IR check | 50.2 mW (25.0 mW of macros) | 50.2 mW (25.0 mW of macros) | sign-off |
-| DRC and LVS | clean | pass. 31,063 markers in 17 rules that stock blocks break too are not judged | pass. 31,060 markers in the same rules are not judged | sign-off |
+| Static IR drop | 2% a rail | 1.49% (10.4 mV) on VDD, 1.19% on VSS | same | sign-off |
+| Power on the workload | goal of release 1.2: at most 48.0 mW | 48.06 mW (25.0 mW of macros), open | 48.05 mW, open | sign-off |
+| Clock power on the workload | goal of release 1.2: at most 4.5 mW | 4.28 mW | 4.28 mW | sign-off |
+| DRC and LVS | clean | pass. 30,517 markers in 17 rules that stock blocks break too are not judged | pass. 30,503 markers in the same rules are not judged | sign-off |
 | Testbench | every run passes | 11 of 11 | 12 of 12 | sign-off bench |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| ECO cells added | at most 180 (own goal) | -- | 166 | sign-off goal |
-| ECO nets rerouted | at most 300 (own goal) | -- | 266 | sign-off goal |
+| ECO cells added | at most 180 (own goal) | -- | 165 | sign-off goal |
+| ECO nets rerouted | at most 300 (own goal) | -- | 274 | sign-off goal |
 
 The rtl check passes with the merged register groups listed under
-`[[retimed]]`, where 1,367 of 33,966 compare points rest on random cycles,
-so that proof is partial (`doc/verification.rst`). The frozen database is
-repeatable up to placement; from the clock tree on, three rebuilds gave
-database A or B as above (`runs/r11_release_rerun.rst`). Run 17 gave A,
-with the figures of the Release 1.1 section; the table gives B's.
+`[[retimed]]`, where 1,367 of 33,966 compare points rested on random cycles
+in run 13, so that proof is partial (`doc/verification.rst`).
 
 ## Documents
 
@@ -157,8 +205,8 @@ coverage and mutants through `signoff run --only`, takes the design through
 synthesis, floorplan and placement, runs `signoff run --early` on the placed
 database, and holds the placed design to the floorplan and scan targets with
 the project's own checks. CI gives the mutants four threads and the
-placement eleven (`make ci THREADS=11`). CI passed in 1,267 s (21
-minutes) on the landing of commit `365a71f`.
+placement eleven (`make ci THREADS=11`). CI passed in 661 s (11
+minutes) on the landing of commit `02c7d1f`.
 
 | Target | Result |
 |---|---|
@@ -170,4 +218,4 @@ minutes) on the landing of commit `365a71f`.
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to placement repeats exactly. In release 1.1 the clock tree stage's `optimize_mirroring` broke ties differently from run to run, so that three rebuilds gave two different databases from there on, both signed off (`runs/r11_release_rerun.rst`). The step is now out of the tree stage, and three rebuilds of the new flow have not been compared yet. Releases 1.0 and 1.1 were built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to placement repeats exactly, and since the tree stage no longer runs `optimize_mirroring`, so do the tree, route and final stages (three rebuilds of release 1.2, `runs/r13_release_1_2.rst`). In release 1.1 that step broke ties differently from run to run, so that three rebuilds gave two different databases from the tree on, both signed off (`runs/r11_release_rerun.rst`). Releases 1.0 to 1.2 were built at eight threads.
