@@ -223,6 +223,10 @@ assignment (33,278 vertical wires against 33,200 in the two clones, 60
 violations after the first pass against 57), so its final ECO database
 differs. The cause was not found.
 
+``runs/signoff.csv`` was re-recorded (``signoff run --record``, both
+configurations) on the second clone's databases, which equal run 21's byte
+for byte for the frozen block and the ECO; its figures are run 21's.
+
 6 Open
 ======
 
