@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
-open_stage 5_4_eco.odb 1 0
+open_stage 5_5_vt.odb 1 0
 
 set block   [ord::get_db_block]
 set reports $build/reports
