@@ -12,7 +12,7 @@
 # data cell, and cells that drive a clock net are left alone, so that no
 # clock arrival moves.
 #
-# On build 22b's routed database (before the repair rounds) 13,269 of 19,469
+# On build 22b's repaired database (5_4_eco.odb) 13,289 of 19,469
 # SLVT cells moved, leakage at TT fell from 0.230 to 0.119 mW, and the worst
 # setup slack at SS stayed at +8.5 ps.
 
@@ -38,6 +38,10 @@ if {[info exists ::env(DRE_VT_SETUP_BAR)]} {
 open_stage $input 1 0
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# The repair round's fill and decap follow the implants of their old
+# neighbours: they are taken out, and final.tcl fills around the new ones
+remove_fillers
 
 # The repair round's extraction of the same wires
 set spef $build/[file rootname $input].spef
@@ -90,6 +94,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     if {![string match *_ASAP7_75t_SL $name]} continue
+    if {[$master getType] ne "CORE"} continue
     incr slvt
     if {[$inst isDoNotTouch]} continue
     if {[drives_clock $inst]} continue
