@@ -131,7 +131,17 @@ proc with_lockup_partners {members net} {
             }
         }
     }
-    return [lsort -unique $found]
+    # Duplicates go in the order found. Sorting the handles would order them
+    # by address, which changes from run to run, and with it the order in
+    # which the pins join the new net and the global router's choice between
+    # routes of equal cost (builds 22b and 22c).
+    set unique {}
+    foreach iterm $found {
+        if {$iterm ni $unique} {
+            lappend unique $iterm
+        }
+    }
+    return $unique
 }
 
 # An earlier round's buffers keep their names, so each new one takes the
