@@ -5,10 +5,10 @@ dre,core_area_um2,30051.7
 dre,die_area_um2,31120.1
 dre,excepted_endpoints,0
 dre,exceptions,1
-dre,hold_slack_ns,0.005249
+dre,hold_slack_ns,0.006051
 dre,period_ns,0.943
-dre,power_mw,48.0617
-dre,setup_slack_ns,0.008625
+dre,power_mw,47.0925
+dre,setup_slack_ns,0.008688
 dre,synth_cells,69524
 dre,timed_endpoints,55492
 dre,wire_length_um,442928
