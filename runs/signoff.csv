@@ -13,15 +13,15 @@ dre,synth_cells,69524
 dre,timed_endpoints,55492
 dre,wire_length_um,442928
 dre_eco,bench_cycles_per_pixel,34.533
-dre_eco,cell_area_um2,10799.5
+dre_eco,cell_area_um2,10799.8
 dre_eco,core_area_um2,30051.7
 dre_eco,die_area_um2,31120.1
 dre_eco,excepted_endpoints,0
 dre_eco,exceptions,1
-dre_eco,hold_slack_ns,0.005602
+dre_eco,hold_slack_ns,0.005774
 dre_eco,period_ns,0.943
-dre_eco,power_mw,48.0465
-dre_eco,setup_slack_ns,0.008766
+dre_eco,power_mw,47.0774
+dre_eco,setup_slack_ns,0.007241
 dre_eco,synth_cells,69653
 dre_eco,timed_endpoints,55535
-dre_eco,wire_length_um,446969
+dre_eco,wire_length_um,446965
