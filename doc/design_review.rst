@@ -67,7 +67,7 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 
 The state of each covering test is given in the following table. The
 function results are from commit ``b8aa56c``, and the layout results from
-the whole sign-off runs of release run 21 and its ECO 21E
+the whole sign-off runs of release run 22 and its ECO 22E
 (``runs/signoff.csv``). A test that has not
 run yet says so.
 
@@ -78,20 +78,20 @@ R1   ``test=stripes`` passes
 R2   ``test=reset`` and ``test=resets`` pass, and sign-off gatesim passes
      every run on the synthesized and final netlists from three random
      starts and from all ones (22 of 22)
-R3   Sign-off power reads 48.06 mW (frozen) and 48.05 mW (ECO) with the
+R3   Sign-off power reads 47.09 mW (frozen) and 47.08 mW (ECO) with the
      stated macro power, and static IR drop passes on both rails at
-     1.49% and 1.19% (runs 21 and 21E)
+     1.49% and 1.19% (runs 22 and 22E)
 R4   The 11 frozen cases (field 0) pass unchanged on the patched RTL
      (sign-off bench) and on the ECO's synthesized and final netlists
      from three random starts and from all ones (sign-off gatesim, 24 of
-     24 with ``test=white``, run 21E)
+     24 with ``test=white``, run 22E)
 R5   ``test=workload`` passes
 R6   ``test=workload`` passes, and the RTL assertion never fires
 R7   ``test=white`` passes on the patched RTL (finding E1) and on the
-     ECO's synthesized and final netlists (sign-off gatesim, run 21E)
+     ECO's synthesized and final netlists (sign-off gatesim, run 22E)
 R8   Spare pools with SDFH are on the chains, and the scan shift
      simulation passes through all 8 chains and their 102 lockup latches
-     on the final netlists of both databases (runs 21 and 21E)
+     on the final netlists of both databases (runs 22 and 22E)
 R9   Floorplan check passes at 53.07% on the frozen netlist
 R10  Counted in run record R01. Requantization is 28,176 cells, over the
      new budget too (Section 12 of the specification)
@@ -145,17 +145,17 @@ ID   Result
 ==== ===================================================================
 E1   ``test=white`` passes on the patched RTL (12 of 12 runs), and the
      sign-off gatesim runs every bench run on the ECO's final netlist
-     (run 14E, and again run 21E: 24 of 24 runs pass from three random
+     (run 14E, and again run 22E: 24 of 24 runs pass from three random
      starts and from all ones)
 E2   The ECO script takes 144 cells from the patched synthesis and
      reuses 21 spares under the new register names. Sign-off equiv of
      the final netlist against the resynthesized patched RTL passes
-     (run 14E; run 21E with 165 cells added)
+     (run 14E; run 22E with 168 cells added)
 E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
      register leaf net through a buffer, 6.3 ps from the register mean
      by the script's measure. Sign-off clocks (slew and port skew) and
      the scan shift through 8 chains pass on the ECO (run 14E: clock
-     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 21E: 51.8 ps and
+     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 22E: 51.8 ps and
      27.4 ps)
 E4   The incremental round rerouted only changed nets with 0
      violations in the frozen flow's repair rounds (62 nets in run 12, 82
@@ -170,7 +170,8 @@ E4   The incremental round rerouted only changed nets with 0
      sign-off routing and drc pass (``runs/r10_held_eco_route.rst``);
      run 17E: 285, with the same checks passing
      (``runs/r11_release_rerun.rst``); run 21E: 274
-     (``runs/r13_release_1_2.rst``)
+     (``runs/r13_release_1_2.rst``); run 22E: 297
+     (``runs/r14_release_1_3.rst``)
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================
@@ -212,32 +213,33 @@ C5   medium   The routed slew repair gives every       The routed repair judges 
 ==== ======== ======================================== ============================================== ==========================================
 
 The state of each covering test is given in the following table, from the
-release run 21 and its ECO 21E (``runs/r13_release_1_2.rst``).
+release run 22 and its ECO 22E (``runs/r14_release_1_3.rst``).
 
 ==== ===================================================================
 ID   Result
 ==== ===================================================================
 C1   Both configurations hold the allowance, and the structure check
-     passes on runs 21 and 21E (102 latches listed). Without it the check
+     passes on runs 22 and 22E (102 latches listed). Without it the check
      failed on run 18 (98 latches not listed)
 C2   The step is out of the tree stage, and it was shown to leave no
-     wire gain after the next legalization. Three rebuilds at eight
-     threads gave byte-identical ``4_1_cts.odb``, ``5_2_route.odb`` and
-     final frozen databases; two of the three ECO builds were
-     byte-identical, and the third (a repair round run again after it
-     was stopped for memory) differed from its detailed route on, cause
-     not found
-C3   Sign-off hold passes in both modes at every corner on runs 21 and
-     21E (worst +5.2 and +5.6 ps, at FF). The own latch check passes on
+     wire gain after the next legalization. Two more builds of release
+     1.2 still differed from the first routed repair round on, in two
+     clock nets whose pins the round had sorted by handle address; with
+     that fixed (release 1.3), three builds at eight threads gave
+     byte-identical ``4_1_cts.odb``, ``5_2_route.odb`` and final frozen
+     databases, and three ECO builds byte-identical final ECO
+     databases (``runs/r14_release_1_3.rst``)
+C3   Sign-off hold passes in both modes at every corner on runs 22 and
+     22E (worst +6.1 and +5.9 ps, at FF). The own latch check passes on
      both (since commit ``a04b292``, which lets D sit behind buffers of
      the launching QN net) and fails on the planted latch on the
      capturing leaf, on the ``DHLx`` and on one behind an inverter
-C4   On both databases of run 21 the six SDCs read back with every port
+C4   On both databases of run 22 the six SDCs read back with every port
      group at 0.0 ps from sign-off's, and the corrected models at 0.0 ps
      from flat timing; the bad SDC and the bad model fail. The model is
      corrected at the operating point that the check uses, so the check
      is not independent of the correction
-C5   Sign-off clock slew reads 51.8 ps at TT on runs 21 and 21E, and the
+C5   Sign-off clock slew reads 51.8 ps at TT on runs 22 and 22E, and the
      own port clock report passes at SS and FF on both (run 18's routed
      rounds added 6 ``BUFx4`` over 21 clock pins)
 ==== ===================================================================

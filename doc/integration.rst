@@ -53,7 +53,7 @@ Each SDC is read with ``dre.v``, ``dre.spef`` and the kit's Liberty of the
 same corner, one corner a session, keeping its propagated clock, drivers,
 loads and derates. Read that way, every port group's setup and hold slack
 equals the block's sign-off figure (release 1.1 databases, and both
-databases of release 1.2, run 21). The timing
+databases of releases 1.2 and 1.3, runs 21 and 22). The timing
 model is exact only at those drivers and loads with the same 5% derate on
 the block, holds for the functional mode alone, and must not be used for
 scan shift. The release 1.1 views were built before these files existed.
@@ -70,7 +70,8 @@ mode and 5.0 ns in the shift mode. Its tree has 7 to 13 buffers and gates
 between the port and each register, 131 clock gates and 992 leaf nets of
 10.6 sinks on average, built of ``BUFx4`` leaves and ``BUFx6f`` stages. The
 SRAM clock pins hang on the register tree through buffers of their own. The
-insertion delays of the frozen database of release 1.2 (run 21),
+insertion delays of the frozen database of release 1.2 (run 21; release
+1.3 keeps its tree, and run 22 reads the same port register offsets),
 from the project's clock report on the extracted parasitics, are given in
 the following table.
 The SoC must balance its clock to the mean arrival at the registers, since
@@ -94,8 +95,8 @@ specification. The plan's SRAM clock lead of about 100 ps is not reached (a
 mean of 3.8 ps after the register mean at SS), and the read paths meet
 timing without it.
 
-Three rebuilds of release 1.2 gave the same frozen database byte for byte
-(``runs/r13_release_1_2.rst``), so these figures hold for any rebuild at
+Three rebuilds of release 1.3 gave the same frozen database byte for byte
+(``runs/r14_release_1_3.rst``), so these figures hold for any rebuild at
 eight threads.
 
 4 Timing at the boundary
@@ -143,7 +144,7 @@ clamp to 1023.
 invert between flip-flops, since SDFH has only an inverted output. They
 are ordered by the clock tree, and where a chain steps to a later clock
 branch it passes a ``DLLx1`` lockup latch clocked from the launching leaf
-(102 in release 1.2), which holds a bit for half a cycle and does not invert
+(102 in releases 1.2 and 1.3), which holds a bit for half a cycle and does not invert
 it. Every clock gate is transparent while ``scan_en`` is 1. The shift mode
 is timed at 5.0 ns.
 
@@ -160,24 +161,24 @@ lists.
 ===================
 
 The power of the frozen database on the bench's workload at TT and 943 ps
-is 48.06 mW, 4.28 mW of it in the clock network, and the static IR drop is
-1.49% of VDD (10.4 mV) and 1.19% on VSS, against the specification's 2% a
-rail (run 21, sign-off). Release 1.2's goal of at most 48.0 mW is missed by
-0.06 mW and stands open in ``signoff/pending``. The SRAM
-macros have no power view, so their power is the stated 25.0 mW and both
-figures are estimates. The ECO database adds about 150 cells and does not
-change these figures by more than the record's 2%.
+is 47.09 mW, 4.28 mW of it in the clock network and 0.13 mW leakage, and
+the static IR drop is 1.49% of VDD (10.4 mV) and 1.19% on VSS, against the
+specification's 2% a rail (run 22, sign-off). 8.38% of the cells are SLVT;
+the rest of the logic is LVT and RVT. The SRAM macros have no power view,
+so their power is the stated 25.0 mW and both figures are estimates. The
+ECO database adds 168 cells and reads 47.08 mW (run 22E).
 
 10 Sign-off state
 =================
 
 Both databases are judged by the ``signoff`` command with the same locked
 limits (``signoff/dre.toml`` and ``signoff/dre_eco.toml``). The state of
-each at release 1.2 is given in the README, and every item that is not
-met is a row of ``signoff/pending`` with its best figure and cause. Not
+each at release 1.3 is given in the README, and every item that is not
+met is a row of ``signoff/pending`` with its best figure and cause (none at
+release 1.3). Not
 judged by sign-off are the inside of the SRAM macros, which are black
 boxes in DRC and LVS and typical-only in timing, and 30,517 DRC markers in
-17 rules that stock blocks break too (run 21).
+17 rules that stock blocks break too (run 22).
 
 The ECO database's new cells sit under two module levels that the frozen
 database did not have (``u_residual/u_white_clamp`` and

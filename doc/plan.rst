@@ -348,6 +348,15 @@ in all, and the cells are estimated at 40 to 60 mW. Static IR drop is
 limited to 2% of the supply on each rail (14 mV at 0.7 V). IR figures rest
 on the stated and estimated powers and are estimates.
 
+Synthesis and repair use LVT, RVT and SLVT cells, and the specification
+allows SLVT on at most 32% of the cells. At TT an SLVT cell leaks about ten
+times its LVT twin and draws more internal energy a transition. After the
+routed repair rounds, every SLVT logic cell whose worst setup path at SS
+keeps 30 ps once swapped takes its LVT twin, which has the same footprint
+and pins, so the routes stand and SLVT stays on the critical paths alone.
+In run 22 this left 8.38% of the cells on SLVT and took the power on the
+workload from 48.06 to 47.09 mW, under the goal of 48.0 mW.
+
 9 Timing budgets
 ================
 

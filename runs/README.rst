@@ -33,7 +33,11 @@ r13). Runs 20 and 20c are the third attempt at the power goal, stopped at
 the tree stage and at global route since hold repair did not close, and run
 21 (and 21E) is the release run of release 1.2, one ``make signoff`` in a
 fresh clone, giving SIGNOFF OPEN on both databases with only the power goal
-open (record r13). The cell areas of
+open (record r13). Run 22 (and 22E) is the release run of release 1.3,
+with the power recovery stage and the repeatable routed repair: the last
+``make signoff`` of a clone (build 22c) that had built the stages up to
+the routed database from an empty ``build/`` at release 1.2's flow, whose
+inputs those stages share (record r14). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -68,4 +72,6 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 20c   b8aa56c   Global route -25.5 ps   -0.09 ns   -4.4 ps  --       --    --          r13
 21    b8aa56c   GDS          +8.6 ps    0          +5.2 ps  0        0     10,787 um2  r13
 21E   patch     GDS          +8.8 ps    0          +5.6 ps  0        0     10,799 um2  r13
+22    b8aa56c   GDS          +8.7 ps    0          +6.1 ps  0        0     10,787 um2  r14
+22E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r14
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

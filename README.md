@@ -11,74 +11,75 @@ array and 16 SRAM macros.
 
 ![Routed DRE, run 16](doc/img/dre_layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 (tag `v1.2`) recovers clock power and cells at unchanged
-function, RTL, outline, pins, pin order and macro placement
-(`runs/r12_clock_scan_recovery.rst`, `runs/r13_release_1_2.rst`):
+Release 1.3 meets the power goal of release 1.2 and makes the routed
+repair repeat (`runs/r14_release_1_3.rst`), at unchanged function, RTL,
+outline, pins, clock tree and placement:
 
-- a clock tree of `BUFx6f` without dummy loads, whose 941 leaves of up to
-  16 fF take a `BUFx4` (release 1.1: 1,474 `BUFx12` and 684 dummy loads);
-- scan chains stitched again in tree order after the tree and before hold
-  repair, with 102 `DLLx1` lockup latches listed under `[[allow]]`;
-- no `optimize_mirroring` in the tree stage, so that rebuilds repeat;
-- port budgets whose reference register the flow chooses as sign-off does,
-  once the tree has its final buffers and each routing stage its
-  parasitics;
-- standalone hand-off SDCs for each mode and corner, read back against
-  sign-off, and a Liberty model corrected to flat timing.
+- a stage after the routed repair rounds (`flow/vt_recover.tcl`) gives
+  every SLVT logic cell that keeps 30 ps of setup at SS its LVT twin, on
+  the same footprint and wires: 13,289 of 19,469 SLVT cells, power on the
+  workload 48.06 to 47.09 mW;
+- the routed repair round joins the pins of a new clock slew buffer to
+  its net in the order found, where it had sorted them by handle address
+  and so routed two clock nets differently from run to run.
 
-Its release run is run 21: one `make signoff THREADS=8` in a fresh clone
-with `build/` absent and an empty HOME, started at commit `7eb51be` and moved
-forward once, during the tree stage, to `195da6e`, which adds only the rows
-of `signoff/pending` and a draft of the record, read by no build stage. It
-rebuilt the frozen block from RTL to GDS, its hand-off views, the white
-level ECO and its views, and ran both sign-off runs and the own checks on
-both, in 3 h 15 min.
+Release 1.3 is tag `v1.3`. Its flow, constraints and sign-off
+configuration are those of commit `e842b30`, which run 22 built; the
+tagged commit adds the run's record and the documents.
 
-| Database | Sign-off | Own checks | State |
+Its release run is run 22, the last `make signoff THREADS=8` of a clone
+that had built release 1.2's flow from an empty `build/` up to the routed
+database; run 22 rebuilt every stage from the first routed repair round on
+(the stages before it take the same inputs in both), both hand-off sets,
+the ECO, both sign-off runs and the own checks. A fresh clone with an
+empty `build/` (build 22d) gave the same frozen database byte for byte and
+SIGNOFF PASS on it.
+
+| Database | Sign-off (run 22) | Own checks | State |
 |---|---|---|---|
-| Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF OPEN** (28 passed, 5 N/A; open: goals, power_mw 48.062 of 48.0) | all pass (floorplan check at commit `a04b292`, see below) | not signed off: one goal open |
-| ECO (`dre_eco`, white level change) | **SIGNOFF OPEN** (29 passed, 4 N/A; open: goals, power_mw 48.047 of 48.0) | all pass (as above) | not signed off: one goal open |
+| Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF PASS** (29 passed, 5 N/A) | all pass | signed off |
+| ECO (`dre_eco`, white level change) | **SIGNOFF PASS** (30 passed, 4 N/A) | all pass | signed off |
 
-| Figure | Release 1.1 (run 17) | Release 1.2 (run 21) | ECO (run 21E) | Goal |
+`signoff/pending` is empty. Against release 1.2:
+
+| Figure | Release 1.2 (run 21) | Release 1.3 (run 22) | ECO (run 22E) | Goal |
 |---|---|---|---|---|
-| clock_power_mw | 6.43 | 4.28 | 4.28 | at most 4.5 |
-| power_mw | 50.19 | 48.06 | 48.05 | at most 48.0 (open) |
-| placed_cells | 79,381 | 73,765 | 73,888 | at most 74,000 / 74,200 |
-| Setup at SS | +23.1 ps | +8.6 ps | +8.8 ps | at least 0 |
-| Hold at FF | +6.2 ps | +5.2 ps | +5.6 ps | at least 0 |
-| Delay cells, of them on scan inputs only | 7,451 / 6,284 | 2,511 / 1,033 | 2,531 / 1,042 | (own figure) |
-| ECO cells added, nets rerouted | 167, 285 | -- | 165, 274 | at most 180, 300 |
+| power_mw | 48.06 | 47.09 | 47.08 | at most 48.0 |
+| clock_power_mw | 4.28 | 4.28 | 4.28 | at most 4.5 |
+| placed_cells | 73,765 | 73,765 | 73,891 | at most 74,000 / 74,200 |
+| SLVT share | 26.39% | 8.38% | 8.47% | at most 32% |
+| Setup at SS | +8.6 ps | +8.7 ps | +6.3 ps | at least 0 |
+| Hold at FF | +5.2 ps | +6.1 ps | +5.9 ps | at least 0 |
+| Delay cells, of them on scan inputs only | 2,511 / 1,033 | 2,511 / 1,033 | 2,531 / 1,042 | (own figure) |
+| ECO cells added, nets rerouted | -- | -- | 168, 297 | at most 180, 300 |
 
-The power goal is missed by 0.062 and 0.047 mW after three attempts and
-stays in `signoff/pending` with its best figure (48.054 mW, run 19) and
-what limits it: downsizing the remaining `BUFx6f` (trunk and gated-branch
-stages) pulled the sinks of one gated branch apart, and hold repair could
-not close the `m_axis_tready` paths (runs 20 and 20c). 25.0 mW of the total
-is the SRAMs' stated power. Setup at SS gave 14.5 ps of release 1.1's
-margin to the slower `BUFx4` leaves on the same `m_axis_tready` path class,
-for 2.15 mW of clock power and 5,616 cells.
+Release 1.1 (run 17) gave 50.19 mW, 6.43 mW of clock power and 79,381
+placed cells, with 7,451 delay cells, 6,284 of them on scan inputs only.
+The ECO's worst setup path is now the white level clamp (+6.3 ps): eight
+of its frozen gates were moved to LVT by the power stage while they had
+30 ps to spare, before the ECO lengthened the path. The ECO rerouted 297
+nets, 3 under its own goal.
 
-Run 21's `make signoff` exited with an error from one own check: the
-floorplan and scan check wanted each lockup latch's D on its launching QN
-net, and the routed repair had left `scan_lockup_4_52` behind a buffer of
-that net. The check now follows buffers back from D (commit `a04b292`,
-seen to pass a latch behind a buffer and to fail one behind an inverter),
-and passes on both of run 21's databases. Release 1.2 adds to the run only
-that check, the records and the documents; no uninterrupted `make signoff`
-of the release commit itself has been run.
+Run 22's `make signoff` exited 0 after 3 h 19 min, beside three other
+builds. It is not one `make signoff` from an empty `build/`: the stages up to
+the routed database were its clone's build at release 1.2's flow, and
+the clone was moved forward twice, each time for the recorded rows of
+`runs/signoff.csv` alone. Builds at eight threads repeated byte for byte:
+three builds up to the routed database, three of the frozen stages from
+the first repair round to the final database (run 22 and build 22d
+twice), and three builds of the ECO.
 
-Three rebuilds of commit `7eb51be` at eight threads (run 21, a clone
-running `make eco`, and the working build from the unchanged placement)
-gave byte-identical `4_1_cts.odb`, `5_1_grt.odb`, `5_2_route.odb` and final
-frozen databases and netlists; their GDS and SPEF differ only in their date
-stamps. Two of the three ECO builds (run 21E and the clone) gave
-byte-identical ECO databases; the third, in the working build, whose repair
-round had first been stopped for lack of memory and was run again, came out
-different from the repair round's detailed route on (track assignment
-placed 33,278 vertical wires against 33,200), from identical inputs. The
-cause was not found, so the ECO's repeatability is shown two times of three.
+Release 1.2 (commit `b5d0521`, tag `v1.2`, run 21) recovered clock power
+and cells: a clock tree of `BUFx6f` whose 941 leaves take a `BUFx4`
+(release 1.1: 1,474 `BUFx12` and 684 dummy loads), scan chains stitched
+again in tree order after the tree with 102 `DLLx1` lockup latches, no
+`optimize_mirroring` in the tree stage, port budgets whose reference
+register is chosen as sign-off chooses it, and standalone hand-off SDCs
+for each mode and corner (`runs/r12_clock_scan_recovery.rst`,
+`runs/r13_release_1_2.rst`). It was SIGNOFF OPEN on both databases, with
+power_mw at 48.062 and 48.047 mW against 48.0 in `signoff/pending`.
 
 ## Release 1.1
 
@@ -147,32 +148,32 @@ The checks of run 16 are given in the following table for both databases.
 ## Targets and results
 
 Each target of the specification is given below with the figures of run
-21, the release run of release 1.2. Figures that rest on the SRAMs'
+22, the release run of release 1.3. Figures that rest on the SRAMs'
 typical-only views (timing through a macro, power, IR) are estimates.
 
-| Target | Limit | Frozen (run 21) | ECO (run 21E) | Source |
+| Target | Limit | Frozen (run 22) | ECO (run 22E) | Source |
 |---|---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +8.6 ps | +8.8 ps | sign-off |
-| Hold at SS, TT and FF | 0 ps | +11.3, +8.9 and +5.2 ps | +9.2, +9.8 and +5.6 ps | sign-off |
+| Clock, setup at SS with OCV | 943 ps | +8.7 ps | +6.3 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +18.4, +13.0 and +6.1 ps | +8.5, +9.0 and +5.9 ps | sign-off |
 | Clock pin slew | 60 ps | 51.8 ps | 51.8 ps | sign-off |
 | Port registers against the register mean | 47.15 ps | -29.9 to +19.1 ps at SS, -17.2 to +8.6 ps at FF | -27.4 to +18.8 ps at SS, -13.4 to +8.9 ps at FF | own script |
-| Signal slew | 320 ps | 287.8 ps at SS | 287.8 ps at SS | sign-off |
+| Signal slew | 320 ps | 287.8 ps at SS | 287.3 ps at SS | sign-off |
 | Throughput | at most 40 cycles a pixel | 34.53 cycles a pixel | 34.53 | `test=workload` |
 | Array width | 32 to 64 MACs | 40 (8 lanes x 5 pixels) | 40 | R01 |
-| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 73,765 placed | 69,653 synthesized, 73,888 placed | sign-off |
+| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized (sign-off's count), 73,765 placed | 69,653 synthesized, 73,891 placed | sign-off |
 | Starting utilization | 53% | 53.07% | unchanged | floorplan check |
 | Outline | 2:1 rectangle, fixed at freeze | die 249.48 x 124.74 um (31,120.1 um2) | unchanged | sign-off goal |
-| SLVT share | at most 32% | 26.39% | 26.44% | own script |
+| SLVT share | at most 32% | 8.38% | 8.47% | own script |
 | Routing layers | M1 to M7 signal, M8 and M9 power | as planned, 0 router violations | as planned, 0 router violations | flow, sign-off routing |
 | Static IR drop | 2% a rail | 1.49% (10.4 mV) on VDD, 1.19% on VSS | same | sign-off |
-| Power on the workload | goal of release 1.2: at most 48.0 mW | 48.06 mW (25.0 mW of macros), open | 48.05 mW, open | sign-off |
+| Power on the workload | goal of release 1.2: at most 48.0 mW | 47.09 mW (25.0 mW of macros) | 47.08 mW | sign-off |
 | Clock power on the workload | goal of release 1.2: at most 4.5 mW | 4.28 mW | 4.28 mW | sign-off |
-| DRC and LVS | clean | pass. 30,517 markers in 17 rules that stock blocks break too are not judged | pass. 30,503 markers in the same rules are not judged | sign-off |
+| DRC and LVS | clean | pass. 30,517 markers in 17 rules that stock blocks break too are not judged | pass. 30,506 markers in the same rules are not judged | sign-off |
 | Testbench | every run passes | 11 of 11 | 12 of 12 | sign-off bench |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| ECO cells added | at most 180 (own goal) | -- | 165 | sign-off goal |
-| ECO nets rerouted | at most 300 (own goal) | -- | 274 | sign-off goal |
+| ECO cells added | at most 180 (own goal) | -- | 168 | sign-off goal |
+| ECO nets rerouted | at most 300 (own goal) | -- | 297 | sign-off goal |
 
 The rtl check passes with the merged register groups listed under
 `[[retimed]]`, where 1,367 of 33,966 compare points rested on random cycles
@@ -205,17 +206,17 @@ coverage and mutants through `signoff run --only`, takes the design through
 synthesis, floorplan and placement, runs `signoff run --early` on the placed
 database, and holds the placed design to the floorplan and scan targets with
 the project's own checks. CI gives the mutants four threads and the
-placement eleven (`make ci THREADS=11`). CI passed in 661 s (11
-minutes) on the landing of commit `02c7d1f`.
+placement eleven (`make ci THREADS=11`). CI passed in 758 s (13
+minutes) on the landing of commit `b5d0521`.
 
 | Target | Result |
 |---|---|
 | `make bench` | Testbench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitching, placement |
-| `make cts global-route route repair final gds` | Clock tree, routing, the two repair rounds on the routed database, fill and GDS, each stage from the last |
+| `make cts global-route route repair final gds` | Clock tree, routing, the two repair rounds on the routed database, the SLVT to LVT power recovery, fill and GDS, each stage from the last |
 | `make handoff` | The hand-off views of both databases (GDS, LEF, Liberty at SS, TT and FF with an early view for hold, netlist, SPEF, a standalone SDC for each mode and corner, pin order), each SDC read back against that database's sign-off run and the Liberty model compared with flat timing; `make handoff-views` builds the frozen views alone |
 | `make eco eco-handoff` | The white level ECO on the frozen routed database (`eco/eco_layout.mk`: splice, route of the touched nets against the held wires of the others, one repair round, final views and instance report), its GDS and its hand-off views |
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8). At eight threads every stage up to placement repeats exactly, and since the tree stage no longer runs `optimize_mirroring`, so do the tree, route and final stages (three rebuilds of release 1.2, `runs/r13_release_1_2.rst`). In release 1.1 that step broke ties differently from run to run, so that three rebuilds gave two different databases from the tree on, both signed off (`runs/r11_release_rerun.rst`). Releases 1.0 to 1.2 were built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage repeats exactly: three builds of release 1.3 gave byte-identical databases from synthesis to the final frozen database, and three builds of the ECO (`runs/r14_release_1_3.rst`). In release 1.2 the routed repair round still ordered the pins of a new clock buffer by handle address, so that two builds differed from that round on; in release 1.1 the tree stage's `optimize_mirroring` broke ties differently from run to run (`runs/r11_release_rerun.rst`). Releases 1.0 to 1.3 were built at eight threads.
