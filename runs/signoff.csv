@@ -18,10 +18,10 @@ dre_eco,core_area_um2,30051.7
 dre_eco,die_area_um2,31120.1
 dre_eco,excepted_endpoints,0
 dre_eco,exceptions,1
-dre_eco,hold_slack_ns,0.005774
+dre_eco,hold_slack_ns,0.005859
 dre_eco,period_ns,0.943
-dre_eco,power_mw,47.0774
-dre_eco,setup_slack_ns,0.007241
+dre_eco,power_mw,47.0775
+dre_eco,setup_slack_ns,0.006277
 dre_eco,synth_cells,69653
 dre_eco,timed_endpoints,55535
 dre_eco,wire_length_um,446965
