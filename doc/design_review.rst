@@ -67,8 +67,9 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 
 The state of each covering test is given in the following table. The
 function results are from commit ``b8aa56c``, and the layout results from
-the whole sign-off runs of release run 22 and its ECO 22E
-(``runs/signoff.csv``). A test that has not
+the whole sign-off runs of release run 22 and its ECO 22E, which run 23
+and 23E, one ``make signoff`` from an empty ``build/``, repeated byte for
+byte (``runs/signoff.csv`` holds run 23's figures). A test that has not
 run yet says so.
 
 ==== ===================================================================
@@ -213,7 +214,8 @@ C5   medium   The routed slew repair gives every       The routed repair judges 
 ==== ======== ======================================== ============================================== ==========================================
 
 The state of each covering test is given in the following table, from the
-release run 22 and its ECO 22E (``runs/r14_release_1_3.rst``).
+release run 22 and its ECO 22E (``runs/r14_release_1_3.rst``), which run
+23 and 23E repeated byte for byte (``runs/r15_release_run.rst``).
 
 ==== ===================================================================
 ID   Result

@@ -95,9 +95,10 @@ specification. The plan's SRAM clock lead of about 100 ps is not reached (a
 mean of 3.8 ps after the register mean at SS), and the read paths meet
 timing without it.
 
-Three rebuilds of release 1.3 gave the same frozen database byte for byte
-(``runs/r14_release_1_3.rst``), so these figures hold for any rebuild at
-eight threads.
+Four builds of release 1.3 gave the same frozen database byte for byte,
+among them run 23, one ``make signoff`` from an empty ``build/``
+(``runs/r14_release_1_3.rst``, ``runs/r15_release_run.rst``), so these
+figures hold for any rebuild at eight threads.
 
 4 Timing at the boundary
 ========================

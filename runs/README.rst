@@ -37,7 +37,10 @@ open (record r13). Run 22 (and 22E) is the release run of release 1.3,
 with the power recovery stage and the repeatable routed repair: the last
 ``make signoff`` of a clone (build 22c) that had built the stages up to
 the routed database from an empty ``build/`` at release 1.2's flow, whose
-inputs those stages share (record r14). The cell areas of
+inputs those stages share (record r14). Run 23 (and 23E) repeats release
+1.3 as one uninterrupted ``make signoff`` from a fresh clone of the tagged
+commit ``6d018c1`` with an empty ``build/``, and gave run 22's databases
+byte for byte (record r15). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -74,4 +77,6 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 21E   patch     GDS          +8.8 ps    0          +5.6 ps  0        0     10,799 um2  r13
 22    b8aa56c   GDS          +8.7 ps    0          +6.1 ps  0        0     10,787 um2  r14
 22E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r14
+23    b8aa56c   GDS          +8.7 ps    0          +6.1 ps  0        0     10,787 um2  r15
+23E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r15
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

@@ -29,22 +29,23 @@ Release 1.3 is tag `v1.3`. Its flow, constraints and sign-off
 configuration are those of commit `e842b30`, which run 22 built; the
 tagged commit adds the run's record and the documents.
 
-Its release run is run 22, the last `make signoff THREADS=8` of a clone
-that had built release 1.2's flow from an empty `build/` up to the routed
-database; run 22 rebuilt every stage from the first routed repair round on
-(the stages before it take the same inputs in both), both hand-off sets,
-the ECO, both sign-off runs and the own checks. A fresh clone with an
-empty `build/` (build 22d) gave the same frozen database byte for byte and
-SIGNOFF PASS on it.
+Its release run is run 23 (`runs/r15_release_run.rst`): one `make signoff
+THREADS=8` in a fresh clone of the tagged commit with `build/` absent and
+an empty HOME, with nothing done by hand while it ran. It exited 0 after
+3 h 32 min, having built the frozen block from RTL to GDS, both sign-off
+runs, the own checks and both hand-off sets, and the ECO. Its databases,
+netlists and DEF equal run 22's (`runs/r14_release_1_3.rst`) byte for byte
+at every stage, frozen and ECO, and so do its sign-off figures; the rows
+of `runs/signoff.csv` were recorded on run 23's databases.
 
-| Database | Sign-off (run 22) | Own checks | State |
+| Database | Sign-off (runs 22 and 23) | Own checks | State |
 |---|---|---|---|
 | Frozen (`dre`, RTL of commit `b8aa56c`) | **SIGNOFF PASS** (29 passed, 5 N/A) | all pass | signed off |
 | ECO (`dre_eco`, white level change) | **SIGNOFF PASS** (30 passed, 4 N/A) | all pass | signed off |
 
 `signoff/pending` is empty. Against release 1.2:
 
-| Figure | Release 1.2 (run 21) | Release 1.3 (run 22) | ECO (run 22E) | Goal |
+| Figure | Release 1.2 (run 21) | Release 1.3 (runs 22, 23) | ECO (runs 22E, 23E) | Goal |
 |---|---|---|---|---|
 | power_mw | 48.06 | 47.09 | 47.08 | at most 48.0 |
 | clock_power_mw | 4.28 | 4.28 | 4.28 | at most 4.5 |
@@ -62,14 +63,15 @@ of its frozen gates were moved to LVT by the power stage while they had
 30 ps to spare, before the ECO lengthened the path. The ECO rerouted 297
 nets, 3 under its own goal.
 
-Run 22's `make signoff` exited 0 after 3 h 19 min, beside three other
-builds. It is not one `make signoff` from an empty `build/`: the stages up to
-the routed database were its clone's build at release 1.2's flow, and
-the clone was moved forward twice, each time for the recorded rows of
-`runs/signoff.csv` alone. Builds at eight threads repeated byte for byte:
-three builds up to the routed database, three of the frozen stages from
-the first repair round to the final database (run 22 and build 22d
-twice), and three builds of the ECO.
+Run 22, the first release run of 1.3, exited 0 after 3 h 19 min, beside
+three other builds; it was not one `make signoff` from an empty `build/`,
+since its clone had built the stages up to the routed database at release
+1.2's flow and was moved forward twice for the recorded rows of
+`runs/signoff.csv` alone. Run 23 is that uninterrupted build. Builds at
+eight threads repeated byte for byte: three of three in record r14 at
+every stage, frozen and ECO, and run 23 equal to run 22 at every stage.
+Their SPEF files differ only in the date line and their GDS files only in
+the time stamps (`strmcmp` finds no difference).
 
 Release 1.2 (commit `b5d0521`, tag `v1.2`, run 21) recovered clock power
 and cells: a clock tree of `BUFx6f` whose 941 leaves take a `BUFx4`
@@ -147,11 +149,11 @@ The checks of run 16 are given in the following table for both databases.
 
 ## Targets and results
 
-Each target of the specification is given below with the figures of run
-22, the release run of release 1.3. Figures that rest on the SRAMs'
+Each target of the specification is given below with the figures of runs
+22 and 23, the release runs of release 1.3, which gave the same databases. Figures that rest on the SRAMs'
 typical-only views (timing through a macro, power, IR) are estimates.
 
-| Target | Limit | Frozen (run 22) | ECO (run 22E) | Source |
+| Target | Limit | Frozen (runs 22, 23) | ECO (runs 22E, 23E) | Source |
 |---|---|---|---|---|
 | Clock, setup at SS with OCV | 943 ps | +8.7 ps | +6.3 ps | sign-off |
 | Hold at SS, TT and FF | 0 ps | +18.4, +13.0 and +6.1 ps | +8.5, +9.0 and +5.9 ps | sign-off |
@@ -206,8 +208,8 @@ coverage and mutants through `signoff run --only`, takes the design through
 synthesis, floorplan and placement, runs `signoff run --early` on the placed
 database, and holds the placed design to the floorplan and scan targets with
 the project's own checks. CI gives the mutants four threads and the
-placement eleven (`make ci THREADS=11`). CI passed in 758 s (13
-minutes) on the landing of commit `b5d0521`.
+placement eleven (`make ci THREADS=11`). CI passed in 975 s (16
+minutes) on the landing of commit `6d018c1`.
 
 | Target | Result |
 |---|---|
@@ -219,4 +221,4 @@ minutes) on the landing of commit `b5d0521`.
 | `make eco-src eco-cases eco-bench eco-mutants` | The patched sources of the ECO in `build/eco/src`, its cases, and its testbench, coverage and mutants through `signoff/dre_eco.toml` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both databases, both whole sign-off runs, then the project's own scripts on both sets of final views; fails if any of them fails |
 
-Thread counts are pinned by `THREADS` (default 8). At eight threads every stage repeats exactly: three builds of release 1.3 gave byte-identical databases from synthesis to the final frozen database, and three builds of the ECO (`runs/r14_release_1_3.rst`). In release 1.2 the routed repair round still ordered the pins of a new clock buffer by handle address, so that two builds differed from that round on; in release 1.1 the tree stage's `optimize_mirroring` broke ties differently from run to run (`runs/r11_release_rerun.rst`). Releases 1.0 to 1.3 were built at eight threads.
+Thread counts are pinned by `THREADS` (default 8). At eight threads every stage repeats exactly: four builds of release 1.3, run 23 among them, gave byte-identical databases from synthesis to the final frozen database, and four builds of the ECO (`runs/r14_release_1_3.rst`, `runs/r15_release_run.rst`). In release 1.2 the routed repair round still ordered the pins of a new clock buffer by handle address, so that two builds differed from that round on; in release 1.1 the tree stage's `optimize_mirroring` broke ties differently from run to run (`runs/r11_release_rerun.rst`). Releases 1.0 to 1.3 were built at eight threads.
