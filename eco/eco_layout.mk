@@ -76,7 +76,7 @@ $(DRE_BUILD)/6_0_edit.odb: $(DRE_STAMPS)/eco_layout.hash | $(DRE_BUILD)/dre/1_sy
 
 # The route of the touched nets (eco_route.tcl says how), fill and extraction
 $(DRE_STAMPS)/eco_route.hash: $(DRE_STAMPS)/eco_layout.hash FORCE
-	$(call content_stamp,$@,$(ECO_ROOT)/flow/eco_route.tcl $(ECO_ROOT)/flow/eco_round.tcl \
+	$(call content_stamp,$@,$(ECO_ROOT)/flow/eco_route.tcl $(ECO_ROOT)/flow/held_route.tcl $(ECO_ROOT)/flow/eco_round.tcl \
 	    $(ECO_ROOT)/flow/backend_setup.tcl $(DRE_STAMPS)/eco_layout.hash)
 
 $(DRE_BUILD)/6_1_route.odb: $(DRE_STAMPS)/eco_route.hash | $(DRE_BUILD)/6_0_edit.odb
