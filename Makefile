@@ -12,8 +12,9 @@ include flow/flow.mk
 include scripts/checks.mk
 -include flow/backend.mk
 include eco/eco.mk
+include eco/metal.mk
 
-.PHONY: ci ci-function ci-layout cases bench mutants early eco eco-handoff
+.PHONY: ci ci-function ci-layout cases bench mutants early eco eco-handoff metal metal-handoff lef-pins-bad
 
 # ==============================================================================
 # Function
@@ -49,37 +50,70 @@ ECO_DIR = $(DRE_ROOT)/build/eco
 eco: final
 	$(MAKE) -f eco/eco_layout.mk THREADS=$(THREADS) eco-gds
 
-# make handoff builds the views of both databases
-handoff: eco-handoff
-
-eco-handoff: eco
-	@mkdir -p $(ECO_DIR)/handoff $(DRE_LOGS)
+# Views of one ECO database and their checks against its sign-off run:
+# $(1) final views, $(2) hand-off folder, $(3) log prefix, $(4) sign-off
+# run, $(5) check folder
+define handoff_set
+	@mkdir -p $(2) $(DRE_LOGS)
 	for corner in ss tt ff; do \
 	    for mode in func shift; do \
-	        DRE_CORNERS=$$corner DRE_HANDOFF_MODE=$$mode DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
+	        DRE_CORNERS=$$corner DRE_HANDOFF_MODE=$$mode DRE_HANDOFF_SOURCE=$(1) DRE_HANDOFF_DIR=$(2) \
 	            $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/handoff_sdc.tcl \
-	            > $(DRE_LOGS)/eco_handoff_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	            > $(DRE_LOGS)/$(3)_handoff_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/$(3)_handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	    for step in handoff handoff_flat; do \
-	        DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
+	        DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(1) DRE_HANDOFF_DIR=$(2) \
 	            $(OPENROAD) -no_init -exit -threads $(THREADS) $(DRE_ROOT)/flow/$$step.tcl \
-	            > $(DRE_LOGS)/eco_$${step}_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_$${step}_$$corner.log; exit 1; }; \
+	            > $(DRE_LOGS)/$(3)_$${step}_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/$(3)_$${step}_$$corner.log; exit 1; }; \
 	    done; \
-	    DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(ECO_DIR)/final DRE_HANDOFF_DIR=$(ECO_DIR)/handoff \
+	    DRE_CORNERS=$$corner DRE_HANDOFF_SOURCE=$(1) DRE_HANDOFF_DIR=$(2) \
 	        $(STA) -no_init -no_splash -threads 1 -exit $(DRE_ROOT)/flow/handoff_model.tcl \
-	        > $(DRE_LOGS)/eco_handoff_model_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/eco_handoff_model_$$corner.log; exit 1; }; \
+	        > $(DRE_LOGS)/$(3)_handoff_model_$$corner.log 2>&1 || { tail -20 $(DRE_LOGS)/$(3)_handoff_model_$$corner.log; exit 1; }; \
 	done
-	cp $(ECO_DIR)/final/dre.gds $(ECO_DIR)/final/dre.v $(ECO_DIR)/final/dre.spef $(ECO_DIR)/handoff/
-	rm -f $(ECO_DIR)/handoff/dre_func.sdc $(ECO_DIR)/handoff/dre_shift.sdc
-	ls -l $(ECO_DIR)/handoff
-	$(HANDOFF_CHECKS) HANDOFF_VIEWS=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=$(ECO_SIGNOFF_OUT) \
-	    HANDOFF_OUT=$(CHECKS_BUILD)/handoff/eco handoff-checks
+	cp $(1)/dre.gds $(1)/dre.v $(1)/dre.spef $(2)/
+	rm -f $(2)/dre_func.sdc $(2)/dre_shift.sdc
+	ls -l $(2)
+	$(HANDOFF_CHECKS) HANDOFF_VIEWS=$(2) HANDOFF_SIGNOFF=$(4) HANDOFF_OUT=$(5) handoff-checks
+endef
+
+# make handoff builds the views of all three databases
+handoff: eco-handoff metal-handoff
+
+eco-handoff: eco
+	$(call handoff_set,$(ECO_DIR)/final,$(ECO_DIR)/handoff,eco,$(ECO_SIGNOFF_OUT),$(CHECKS_BUILD)/handoff/eco)
+
+# ==============================================================================
+# Start of frame change, metal only
+# ==============================================================================
+
+METAL_DIR = $(DRE_ROOT)/build/metal
+
+# The change starts from the white level ECO's final database
+metal: eco
+	$(MAKE) -f eco/metal_layout.mk THREADS=$(THREADS) metal-gds
+
+# A metal-only change keeps every pin, so its LEF pins must equal the white
+# level ECO's
+metal-handoff: metal
+	$(call handoff_set,$(METAL_DIR)/final,$(METAL_DIR)/handoff,metal,$(METAL_SIGNOFF_OUT),$(CHECKS_BUILD)/handoff/metal)
+	python3 scripts/lef_pins.py $(ECO_DIR)/handoff/dre.lef $(METAL_DIR)/handoff/dre.lef
+	$(MAKE) lef-pins-bad
+
+lef-pins-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	sed -f tests/cases/lef_pins_bad.sed $(ECO_DIR)/handoff/dre.lef > $(CHECKS_BUILD)/lef_pins_bad.lef
+	@python3 scripts/lef_pins.py $(ECO_DIR)/handoff/dre.lef $(CHECKS_BUILD)/lef_pins_bad.lef \
+	    > $(CHECKS_BUILD)/lef_pins_bad.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/lef_pins_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "lef_pins passed the moved pin"; exit 1; fi; \
+	    grep -q "^LEF PINS FAIL m_axis_tuser" $(CHECKS_BUILD)/lef_pins_bad.log \
+	        || { echo "lef_pins failed on the moved pin for another reason"; exit 1; }
+	@echo "lef_pins failed on the moved pin, as it must"
 
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
 
-ci-function: cases mutants xcheck-rtl xcheck-bad vt-share-bad
+ci-function: cases eco-cases metal-cases mutants xcheck-rtl xcheck-bad vt-share-bad
 
 ci-layout: place check-floorplan check-floorplan-bad early
 	$(MAKE) vt-share VT_SHARE_INPUT=$(DRE_BUILD)/3_4_place.odb

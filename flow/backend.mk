@@ -142,11 +142,12 @@ handoff: dre-handoff
 # ==============================================================================
 
 # The whole sign-off run, then the project's own checks on the final views,
-# then the hand-off views and their comparison with that run. The ECO follows
-# in the same order. Every step runs, and the target fails if any of them
+# then the hand-off views and their comparison with that run. The white level
+# ECO and the metal-only change follow in the same order. Every step runs, and the target fails if any of them
 # failed.
 SIGNOFF_OUT     = $(DRE_ROOT)/build/signoff/full
 ECO_SIGNOFF_OUT = $(DRE_ROOT)/build/signoff/eco
+METAL_SIGNOFF_OUT = $(DRE_ROOT)/build/signoff/metal
 CHECKS          = $(MAKE) -f $(DRE_ROOT)/scripts/checks.mk DRE_ROOT=$(DRE_ROOT) DRE_BUILD=$(DRE_BUILD)
 
 signoff: gds
@@ -167,4 +168,13 @@ signoff: gds
 	$(CHECKS) port-clock PORT_CLOCK_DB=$(ECO_DIR)/final/dre.odb PORT_CLOCK_SPEF=$(ECO_DIR)/final/dre.spef || status=1; \
 	$(MAKE) -C $(DRE_ROOT) check-floorplan CHECK_PLACED=$(ECO_DIR)/final/dre.odb || status=1; \
 	$(MAKE) -C $(DRE_ROOT) eco-handoff || status=1; \
+	$(MAKE) -C $(DRE_ROOT) metal || status=1; \
+	$(MAKE) -C $(DRE_ROOT) metal-src || status=1; \
+	signoff run $(DRE_ROOT)/signoff/dre_metal.toml --out $(METAL_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(CHECKS) xcheck XCHECK_NETLIST=$(METAL_DIR)/final/dre.v || status=1; \
+	$(CHECKS) scan-shift SCAN_NETLIST=$(METAL_DIR)/final/dre.v || status=1; \
+	$(CHECKS) vt-share VT_SHARE_INPUT=$(METAL_DIR)/final/dre.odb || status=1; \
+	$(CHECKS) port-clock PORT_CLOCK_DB=$(METAL_DIR)/final/dre.odb PORT_CLOCK_SPEF=$(METAL_DIR)/final/dre.spef || status=1; \
+	$(MAKE) -C $(DRE_ROOT) check-floorplan CHECK_PLACED=$(METAL_DIR)/final/dre.odb || status=1; \
+	$(MAKE) -C $(DRE_ROOT) metal-handoff || status=1; \
 	exit $$status
