@@ -245,3 +245,42 @@ C5   Sign-off clock slew reads 51.8 ps at TT on runs 22 and 22E, and the
      own port clock report passes at SS and FF on both (run 18's routed
      rounds added 6 ``BUFx4`` over 21 clock pins)
 ==== ===================================================================
+
+5 Metal-only start of frame change
+==================================
+
+The plan to mark the start of a frame on ``m_axis_tuser`` with spare cells
+and metal alone, on the white level ECO's routed database (Section 11.2 of
+the specification), was read against the requirements, the released RTL,
+cases, ECO scripts and run records before the work began. Its findings
+are listed in the following table.
+
+==== ======== ======================================== ============================================== ==========================================
+ID   Severity Failing case                             Fix                                            Covered by
+==== ======== ======================================== ============================================== ==========================================
+M1   high     The committed cases expect TUSER on      The patched generator writes this level's      The bench, coverage and mutants of
+              every stripe, so the changed RTL fails   cases into ``tests/cases/metal/``, read under  ``signoff/dre_metal.toml`` (12 runs), with
+              stripes, frames, malformed and the       ``+metal``, and the new scenarios go into      ``make cases`` and ``make eco-cases``
+              random cases. Regenerating them breaks   existing runs                                  still passing byte for byte
+              the frozen and white level case checks,
+              and new runs exceed the bench's limit of
+              twelve
+M2   high     A route that releases held nets or falls The route holds every untouched wire, never    nets_rerouted under the ``[frozen]``
+              back to a full route reroutes about 50   releases one and has no fallback. A violation  table of the metal level's sign-off, with
+              or 30,000 nets beyond the touched ones,  is cleared by routing the touched nets again,  the touched nets listed in the record
+              against a goal of 40                     and otherwise the stage fails
+M3   high     Clocking the flag from the gated         The flag stays on its spare's own leaf, held   Hold in shift and function at FF in the
+              geometry clock moves its clock pin and   by a spare AO22 whose select is the geometry   metal level's sign-off, and the scan shift
+              both of its scan hops, at a hold margin  clock gate's enable                            simulation of its final netlist
+              of about 6 ps that no metal change can
+              restore
+M4   medium   After a reset no set is active, so a     After the reset the case sends a complete set, ``test=reset`` of the metal bench. The
+              stripe without the frame start bit       a frame start stripe (TUSER 1) and a stripe    flag's reset value itself cannot reach a
+              outputs nothing and TUSER is never       without the bit (TUSER 0)                      port, which the interface specification
+              compared                                                                                states, and the four-state reset
+                                                                                                      simulation covers it
+M5   medium   An ``SDFHx1`` QN rises in about 334 ps   A spare ``INVx2`` drives the long net, and     Signal slew in the metal level's sign-off
+              into the 22 fF of the net of about       the flop's QN wire goes only to that inverter  (electrical check)
+              120 um to the residual pool, over the    and its scan successor
+              320 ps limit
+==== ======== ======================================== ============================================== ==========================================

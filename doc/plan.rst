@@ -393,8 +393,11 @@ counts. The throughput goal reads the testbench figure
 sides and skew at the port registers are measured by the project's own
 scripts.
 
-11 Late change
-==============
+11 Late changes
+===============
+
+11.1 White level
+----------------
 
 After freeze the residual add clamps to a programmable white level, held in
 the reserved 10-bit field of the GEOMETRY header, instead of 1023. A field
@@ -404,7 +407,70 @@ fields and takes effect with them, after the last output row of the current
 stripe. The change is an ECO on the frozen routed database, with outline,
 pins and macro placement unchanged. Its register is built from spare SDFH
 flip-flops that are already on the scan chains and a spare clock gate, so
-the chain lengths stay as frozen.
+the chain lengths stay as frozen. Its sign-off configuration is
+``signoff/dre_eco.toml``.
+
+11.2 Start of frame on TUSER
+----------------------------
+
+``m_axis_tuser`` then marks the start of a frame instead of the start of
+every stripe, as the AXI4-Stream video convention has it. It is set on the
+first beat of output row 0 of a stripe whose GEOMETRY had the frame start
+bit, and is 0 on every other beat. The parser holds a flag that loads
+``pending_valid & pending_frame`` with the geometry registers, under the
+enable of their clock gate (reset or apply), and clears with them at reset.
+The residual unit ANDs it into ``sum_user``. The flag changes only when a
+new geometry takes effect, which is after the last beat of the old stripe
+has left, so no beat in flight sees it change.
+
+The change is made on the white level ECO's final routed database, which is
+the database that the ISP takes, with metal and vias alone: no cell is
+added, removed, resized or moved, and only spare cells of the two pools are
+connected. A respin therefore needs new metal and via masks and no new base
+layers. The cells are listed in the following table. Each spare keeps its
+name, and its tie cell stays in place without a load.
+
+=============================== ========= ==========================================
+Spare                           Pool      Function
+=============================== ========= ==========================================
+``SDFHx1`` (one of six)         parser    The flag, on its own ungated leaf and
+                                          scan chain position
+``AO22x1``                      parser    Next value: enable ? load : flag, on
+                                          inverted inputs
+``INVx2``                       parser    Drives the D wire of the flag
+``INVx2``                       parser    Takes QN and drives the long net
+``INVx2``                       parser    Flag back into the mux
+``NOR2x1``, ``NAND2x1``         parser    Load value: not reset and
+                                          ``pending_valid`` and ``pending_frame``
+``NAND2x1``, ``INVx2``          residual  AND of the flag into ``sum_user``
+=============================== ========= ==========================================
+
+The flag keeps its spare's clock pin. The chains were ordered by clock
+arrival with lockup latches, and a moved clock pin would shift both scan
+hops of the flop at a hold margin of about 6 ps at FF, which a metal-only
+change cannot buy back with delay cells. The flag is therefore held by the
+AO22 on its own leaf, with the enable net of the geometry clock gate as the
+select. The inverse of that enable is taken from the input of its driving
+inverter.
+
+The parser pool's six free flops lie about 90 um from its gates, so the D
+and QN wires of the flag are long whichever is taken. The enable reaches the
+mux late (about 1,080 ps at SS against a capture edge near 1,285 ps), so the
+mux works on inverted inputs with a light load and an ``INVx2`` drives the D
+wire. Of the free flops, the one whose clock comes latest at SS among those
+nearest the gates is taken. An ``SDFHx1`` QN cannot drive a long net within
+the 320 ps slew limit, so the QN wire goes to a single ``INVx2``, which
+drives the net of about 125 um to the residual pool and, through a second
+inverter, the mux.
+
+Only the touched nets are routed again (tie nets given up, new nets and
+nets that gain or lose a pin), against the held wires of every other net,
+on M1 to M7. No held net is released and there is no full route: a
+violation is cleared by routing the touched nets again, and otherwise the
+stage fails. The resizer's repair rounds do not run. The change has its own
+sign-off configuration, ``signoff/dre_metal.toml``, whose ``[frozen]`` table
+keeps outline, pins, pin order, placement and base layers of the white
+level database.
 
 12 Size and status
 ==================

@@ -113,8 +113,8 @@
  ``dre_stream_out``      East-edge skid buffer                            300
  ``dre_sequencer``       Layer, row and group schedule, interlocks        900
  ======================= ================================================ ========
-@@ -315,14 +317,51 @@
- ==============
+@@ -400,15 +402,51 @@
+ ----------------
  
  After freeze the residual add clamps to a programmable white level, held in
 -the reserved 10-bit field of the GEOMETRY header, instead of 1023. A field
@@ -124,7 +124,8 @@
 -stripe. The change is an ECO on the frozen routed database, with outline,
 -pins and macro placement unchanged. Its register is built from spare SDFH
 -flip-flops that are already on the scan chains and a spare clock gate, so
--the chain lengths stay as frozen.
+-the chain lengths stay as frozen. Its sign-off configuration is
+-``signoff/dre_eco.toml``.
 +bits 49:40 of the GEOMETRY header, instead of 1023. A field value of 0
 +selects 1023, so software that writes the field as 0 keeps the frozen
 +behaviour. The change is an ECO on the frozen routed database, with outline,
@@ -171,5 +172,5 @@
 +at the east edge. That path crosses the die twice within one cycle and ends
 +at a clock gate, so it is the timing risk of the ECO.
  
- 12 Size and status
- ==================
+ 11.2 Start of frame on TUSER
+ ----------------------------
