@@ -88,9 +88,10 @@ eco-handoff: eco
 
 METAL_DIR = $(DRE_ROOT)/build/metal
 
-# The change starts from the white level ECO's final database
+# The change starts from the white level ECO's final database. Its synthesis
+# serves only the equivalence check.
 metal: eco
-	$(MAKE) -f eco/metal_layout.mk THREADS=$(THREADS) metal-gds
+	$(MAKE) -f eco/metal_layout.mk THREADS=$(THREADS) metal-synth metal-gds
 
 # A metal-only change keeps every pin, so its LEF pins must equal the white
 # level ECO's

@@ -14,6 +14,12 @@ save_image -area $area -width 1200 \
     -display_option {Nets/Ground false} \
     $::env(DRE_BUILD)/route.png
 
+# The README's picture
+save_image -area $area -width 600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(DRE_BUILD)/route_small.png
+
 # Only the touched nets, over the placed cells and macros
 set handle [open $::env(DRE_BUILD)/reports/metal_touched.txt]
 set count 0
