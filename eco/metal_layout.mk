@@ -82,9 +82,16 @@ $(DRE_BUILD)/7_0_edit.odb: $(DRE_STAMPS)/metal_edit.hash | $(DRE_BUILD)/macros/f
 $(DRE_STAMPS)/metal_route.hash: $(DRE_STAMPS)/metal_edit.hash FORCE
 	$(call content_stamp,$@,$(METAL_ROOT)/flow/metal_route.tcl $(METAL_COMMON) $(DRE_STAMPS)/metal_edit.hash)
 
+# One session an attempt, until one routes clean (metal_route.tcl says why)
 $(DRE_BUILD)/7_1_route.odb: $(DRE_STAMPS)/metal_route.hash | $(DRE_BUILD)/7_0_edit.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) $(METAL_ROOT)/flow/metal_route.tcl \
-	    > $(DRE_LOGS)/metal_route.log 2>&1 || (tail -20 $(DRE_LOGS)/metal_route.log; exit 1)
+	rm -f $@ $(DRE_BUILD)/7_1_attempt*.odb $(DRE_BUILD)/reports/metal_blockages.txt
+	for attempt in 1 2 3; do \
+	    DRE_METAL_ATTEMPT=$$attempt QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	        $(METAL_ROOT)/flow/metal_route.tcl > $(DRE_LOGS)/metal_route_$$attempt.log 2>&1 \
+	        || { tail -20 $(DRE_LOGS)/metal_route_$$attempt.log; exit 1; }; \
+	    test -f $@ && break; \
+	done; \
+	test -f $@
 
 $(DRE_STAMPS)/metal_final.hash: $(DRE_STAMPS)/metal_route.hash FORCE
 	$(call content_stamp,$@,$(METAL_ROOT)/flow/metal_final.tcl $(DRE_STAMPS)/metal_route.hash)

@@ -2,16 +2,20 @@
 # metal_route.tcl    Route of the spare hook-up against held wires
 # ==============================================================================
 
-# Starts from 7_0_edit.odb and writes 7_1_route.odb and metal.spef. Every net
-# that kept its wire is held, and only the touched nets are routed. Unlike
-# the white level route, no held net is ever released and there is no
-# fallback to a full route: each later attempt routes the touched nets again
-# from new guides, and violations left after the last one stop the stage.
+# One attempt a session (DRE_METAL_ATTEMPT, from 1). The first starts from
+# 7_0_edit.odb, a later one from the database of the attempt before. A clean
+# attempt writes 7_1_route.odb and metal.spef; one with violations writes
+# 7_1_attemptN.odb for the next. Every net that kept its wire is held, and
+# only the touched nets are routed. Unlike the white level route, no held net
+# is ever released and there is no fallback to a full route: violations left
+# after the last attempt stop the stage.
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
 source $root/flow/eco_round.tcl
 
 set started [clock seconds]
-open_stage 7_0_edit.odb 1 0
+set attempt  $::env(DRE_METAL_ATTEMPT)
+set attempts 3
+open_stage [expr {$attempt == 1 ? "7_0_edit.odb" : "7_1_attempt[expr {$attempt - 1}].odb"}] 1 0
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -22,8 +26,8 @@ source $root/flow/held_route.tcl
 # Touched nets
 # ==============================================================================
 
-# The nets without wires must be exactly the touched nets of the edit stage
-# that have a load
+# The nets without wires must be the touched nets of the edit stage that have
+# a load, all of them in the first attempt
 set handle [open $reports/metal_touched.txt]
 set touched {}
 foreach line [split [string trim [read $handle]] \n] {
@@ -35,43 +39,125 @@ foreach line [split [string trim [read $handle]] \n] {
 close $handle
 
 set wireless [lsort [unrouted_nets]]
-if {$wireless ne [lsort $touched]} {
-    utl::error FLW 140 "nets without wires ([llength $wireless]) differ from the touched nets ([llength $touched])"
+if {($attempt == 1 && $wireless ne [lsort $touched]) || ![llength $wireless] ||
+    [llength [lmap name $wireless {expr {$name in $touched ? [continue] : $name}}]]} {
+    utl::error FLW 140 "nets without wires ([llength $wireless]) are not the touched nets ([llength $touched])"
 }
-utl::info FLW 141 "[llength $wireless] touched nets to route"
+utl::info FLW 141 "attempt $attempt: [llength $wireless] touched nets to route"
 
 # ==============================================================================
 # Route
 # ==============================================================================
 
-hold_nets
+# The router takes held wires as special wiring, against which it does not
+# judge corner spacing. Each attempt therefore ends with the router's own
+# check over the touched nets' area once the held wires are back. Each
+# violation that names a touched net gets a blockage on its layer, the
+# marker and 0.05 um around it, for every later attempt, and the touched
+# nets that it names lose their wires. The router reads blockages only when
+# a session loads the database, hence one attempt a session. The blockages
+# are in place while the router works and removed before every check.
+set dbu    [$block getDbUnitsPerMicron]
+set margin [expr {$dbu / 20}]
+set area   {}
+foreach name $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set area [list \
+    [expr {[tcl::mathfunc::min {*}[lmap box $area {lindex $box 0}]] - 5 * $dbu}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $area {lindex $box 1}]] - 5 * $dbu}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 2}]] + 5 * $dbu}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 3}]] + 5 * $dbu}]]
 
-set attempts 3
-set left {}
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    if {$attempt > 1} {
-        foreach name $touched {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+# Violations of a check report that name a touched net: layer, marker box
+# in database units and the touched nets named
+proc touched_violations {report} {
+    global touched dbu
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set found {}
+    foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+        set names {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [find_named Net $name]
+            if {$net ne "NULL" && [$net getName] in $touched} {
+                lappend names [$net getName]
             }
         }
+        if {[llength $names]} {
+            lappend found [list $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] $names]
+        }
     }
-    lassign [route_passes metal_$attempt 20] left names
-    set held_named [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
-    utl::info FLW 142 "attempt $attempt ended with [expr {$left eq {} ? "a pin without access" : "$left violations"}]; held nets named: $held_named"
-    if {$left eq "0"} break
+    if {[regexp -all {violation type:} $text] != [llength [regexp -all -inline {bbox = } $text]]} {
+        utl::error FLW 147 "unparsed violation in $report"
+    }
+    return $found
 }
+
+# Blockages of the earlier attempts
+set blockage_file $reports/metal_blockages.txt
+set kept {}
+if {$attempt > 1} {
+    set handle [open $blockage_file]
+    set kept [split [string trim [read $handle]] \n]
+    close $handle
+}
+set blockages {}
+foreach entry $kept {
+    lassign $entry layer x0 y0 x1 y1
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+}
+utl::info FLW 152 "attempt $attempt: [llength $blockages] blockages"
+
+hold_nets
+lassign [route_passes metal_$attempt 20] left names
+set held_named [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
 
 # Every held net gets its wire back unchanged, and every pin its access
 # points, which the held pins lost
 foreach name [dict keys $held] {
     release_net $name 1
 }
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 pin_access -verbose 0
-
 if {$left ne "0"} {
-    utl::error FLW 143 "touched nets not routed clean after $attempts attempts"
+    utl::error FLW 142 "attempt $attempt: the router ended with [expr {$left eq {} ? "a pin without access" : "$left violations"}]; held nets named: $held_named"
+}
+
+set report $reports/metal_check_$attempt.rpt
+drt::check_drc -box $area -output_file $report -marker_name metal_check
+odb::dbMarkerCategory_destroy [$block findMarkerCategory metal_check]
+set violations [touched_violations $report]
+utl::info FLW 148 "attempt $attempt: [llength $violations] violations on touched nets after the held wires are back"
+
+if {[llength $violations]} {
+    if {$attempt >= $attempts} {
+        utl::error FLW 143 "touched nets not routed clean after $attempts attempts"
+    }
+    set reroute {}
+    foreach violation $violations {
+        lassign $violation layer box names
+        lassign $box x0 y0 x1 y1
+        lappend kept [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        lappend reroute {*}$names
+    }
+    set reroute [lsort -unique $reroute]
+    foreach name $reroute {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    set handle [open $blockage_file w]
+    puts $handle [join $kept \n]
+    close $handle
+    write_db $build/7_1_attempt$attempt.odb
+    utl::info FLW 149 "attempt $attempt: [llength $kept] blockages for the next attempt; routed again: $reroute"
+    exit 0
 }
 
 # ==============================================================================
