@@ -25,3 +25,16 @@ dre_eco,setup_slack_ns,0.006277
 dre_eco,synth_cells,69653
 dre_eco,timed_endpoints,55535
 dre_eco,wire_length_um,446965
+dre_metal,bench_cycles_per_pixel,34.533
+dre_metal,cell_area_um2,10799.8
+dre_metal,core_area_um2,30051.7
+dre_metal,die_area_um2,31120.1
+dre_metal,excepted_endpoints,0
+dre_metal,exceptions,1
+dre_metal,hold_slack_ns,0.005859
+dre_metal,period_ns,0.943
+dre_metal,power_mw,47.0782
+dre_metal,setup_slack_ns,0.006311
+dre_metal,synth_cells,69727
+dre_metal,timed_endpoints,55537
+dre_metal,wire_length_um,447441
