@@ -69,8 +69,9 @@ The state of each covering test is given in the following table. The
 function results are from commit ``b8aa56c``, and the layout results from
 the whole sign-off runs of release run 22 and its ECO 22E, which run 23
 and 23E, one ``make signoff`` from an empty ``build/``, repeated byte for
-byte (``runs/signoff.csv`` holds run 23's figures). A test that has not
-run yet says so.
+byte (``runs/signoff.csv`` holds run 23's figures). The start of frame
+change has no release run yet, so this table stays at run 23. A test that
+has not run yet says so.
 
 ==== ===================================================================
 ID   Result
@@ -284,3 +285,34 @@ M5   medium   An ``SDFHx1`` QN rises in about 334 ps   A spare ``INVx2`` drives 
               120 um to the residual pool, over the    and its scan successor
               320 ps limit
 ==== ======== ======================================== ============================================== ==========================================
+
+The state of each covering test is given in the following table, from run
+24M (``runs/r16_metal_start_of_frame.rst``) and the function runs of
+``signoff/dre_metal.toml``.
+
+==== ===================================================================
+ID   Result
+==== ===================================================================
+M1   The bench of the metal level passes 12 of 12 runs, coverage is 100%
+     of lines and branches and mutants 28 of 30 (17 of 20 in control
+     logic, the same survivors as the white level). ``make cases`` and
+     ``make eco-cases`` pass byte for byte, and ``make metal-cases``
+     regenerates the level's cases exactly
+M2   nets_rerouted is 24 against the goal of 40, with no held net
+     released. Corner spacing against held wires, which the router does
+     not judge on special wiring, failed the first whole sign-off run (10
+     violations); a second attempt under blockages routed 5 touched nets
+     again to 0
+M3   The flag keeps its spare's clock pin. Hold passes in both modes at
+     every corner (+5.9 ps at FF, the white level database's), the flag's
+     own hold at FF is +112.2 ps, and the scan shift simulation passes
+     through all 8 chains of the final netlist
+M4   ``test=reset`` of the metal bench resets in mid-stripe, then sends a
+     complete set, a frame start stripe (TUSER 1) and a stripe without the
+     bit (TUSER 0), and passes. The four-state reset simulation passes on
+     the final netlist
+M5   The pool's flops lie about 90 um from its gates, so no inverter sits
+     beside the flag. The QN wire goes to one inverter, and signal slew
+     passes at 305.5 ps at SS, the worst of the database, at the far end
+     of that wire
+==== ===================================================================

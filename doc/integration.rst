@@ -17,17 +17,22 @@ are ``VDD`` and ``VSS``, fed from the block's M9 straps. Signal routing
 inside the block uses M1 to M7, so the SoC may route over it on M8 and M9
 only where the power grid allows.
 
-Two databases are handed over. The frozen database is the RTL of commit
-``b8aa56c`` as laid out by ``make``. The ECO database is the frozen one
-with the white level change of the specification's Section 11, made as an
-ECO with the outline, pins, pin order and macro placement unchanged. Both
-have the same pins, so the SoC floorplan takes either.
+Three databases are handed over. The frozen database is the RTL of commit
+``b8aa56c`` as laid out by ``make``. The white level database is the frozen
+one with the white level change of the specification's Section 11.1, made
+as an ECO with the outline, pins, pin order and macro placement unchanged.
+The start of frame database is the white level one with the change of
+Section 11.2, made with metal and vias alone, and it is the database that
+the ISP takes. All three have the same pins, so the SoC floorplan takes any
+of them.
 
 2 Hand-off views
 ================
 
 ``make handoff`` builds the views below for the frozen database in
-``build/dre/handoff`` and for the ECO database in ``build/eco/handoff``.
+``build/dre/handoff``, for the white level database in
+``build/eco/handoff`` and for the start of frame database in
+``build/metal/handoff``, with the instance report of each change.
 None of them is committed. Which of them are signed
 off is stated in the README's status and in ``signoff/pending``.
 
@@ -137,7 +142,25 @@ stripe writes it in that stripe's GEOMETRY packet, and every GEOMETRY packet
 must carry the level wanted, since a packet with the field at 0 returns the
 clamp to 1023.
 
-7 Test
+7 Start of frame
+================
+
+In the start of frame database ``m_axis_tuser`` marks the start of a frame,
+as the AXI4-Stream video convention has it, instead of the start of every
+stripe. It is set on the first beat of output row 0 of a stripe whose
+GEOMETRY had the frame start bit, and is 0 on every other beat. The flag
+takes effect with the geometry, after the last beat of the stripe before
+it. A receiver that counted stripes by TUSER must count them by the end of
+the last row of each stripe instead.
+
+The change connects 10 spare cells and reroutes 24 nets, and no cell is
+added, removed, resized or moved (``runs/r16_metal_start_of_frame.rst``).
+Its LEF pins equal the white level database's, which ``make handoff``
+checks. The GDS layers whose shapes differ from the white level database's
+are M1 to M6 and V1 to V5, so a respin of this change makes those eleven
+masks again and no base layer. M7, M8 and M9 are unchanged.
+
+8 Test
 ======
 
 ``scan_en`` at 1 shifts 8 chains from ``scan_in[7:0]`` to
@@ -149,16 +172,19 @@ branch it passes a ``DLLx1`` lockup latch clocked from the launching leaf
 it. Every clock gate is transparent while ``scan_en`` is 1. The shift mode
 is timed at 5.0 ns.
 
-8 Spare cells
+9 Spare cells
 =============
 
 Two pools of spare cells lie by the parser and by the residual unit. Their
 flip-flops are on the scan chains with D tied low, so a change that uses
 them keeps the chain lengths. The white level change takes its registers
 from these pools where they serve, as its instance report in ``runs/``
-lists.
+lists. The start of frame change takes one flip-flop, an AO22, three
+inverters, a NAND2 and a NOR2 of the parser pool and a NAND2 and an
+inverter of the residual pool. Each pool keeps at least five flip-flops,
+one clock gate and at least one gate of each kind for a later change (the parser pool one inverter and one AO22).
 
-9 Power and IR drop
+10 Power and IR drop
 ===================
 
 The power of the frozen database on the bench's workload at TT and 943 ps
@@ -167,16 +193,19 @@ the static IR drop is 1.49% of VDD (10.4 mV) and 1.19% on VSS, against the
 specification's 2% a rail (run 22, sign-off). 8.38% of the cells are SLVT;
 the rest of the logic is LVT and RVT. The SRAM macros have no power view,
 so their power is the stated 25.0 mW and both figures are estimates. The
-ECO database adds 168 cells and reads 47.08 mW (run 22E).
+ECO database adds 168 cells and reads 47.08 mW (run 22E), and the start of
+frame database reads 47.08 mW as well (run 24M).
 
-10 Sign-off state
+11 Sign-off state
 =================
 
-Both databases are judged by the ``signoff`` command with the same locked
-limits (``signoff/dre.toml`` and ``signoff/dre_eco.toml``). The state of
-each at release 1.3 is given in the README, and every item that is not
-met is a row of ``signoff/pending`` with its best figure and cause (none at
-release 1.3). Not
+The three databases are judged by the ``signoff`` command with the same
+locked limits (``signoff/dre.toml``, ``signoff/dre_eco.toml`` and
+``signoff/dre_metal.toml``). The state of each is given in the README, and
+every item that is not met is a row of ``signoff/pending`` with its best
+figure and cause (none). The start of frame database is signed off on
+run 23's white level database (run 24M) and has not yet been rebuilt in one
+``make signoff`` with the other two. Not
 judged by sign-off are the inside of the SRAM macros, which are black
 boxes in DRC and LVS and typical-only in timing, and 30,517 DRC markers in
 17 rules that stock blocks break too (run 22).

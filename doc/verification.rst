@@ -202,3 +202,25 @@ No.   Mutant                                       Result
                                                    entry is set. Only ``scan_en`` at 1 opens that
                                                    register's clock gate otherwise
 ===== ============================================ =============================================
+
+The start of frame change is verified on its patched RTL through
+``signoff/dre_metal.toml``, whose twelve runs read the level's own cases in
+``tests/cases/metal/`` (``+metal``). The patched model sets TUSER only on a
+stripe whose valid GEOMETRY had the frame start bit. The new scenarios sit
+in existing runs: ``stripes`` sends a frame of three stripes with the bit on
+the first alone, ``frames`` a frame start GEOMETRY with no complete next set
+(TUSER 1 without a swap), ``malformed`` an invalid frame start GEOMETRY
+followed by a valid one without the bit (TUSER 0), and ``reset`` a reset in
+mid-stripe followed by a complete set, a frame start stripe and a stripe
+without the bit. All twelve runs pass, coverage is 100% of lines and
+branches, and mutants score 28 of 30 and 17 of 20 in control logic, with
+the survivors of the white level. The default draw takes no mutant of the
+new logic. Of such mutants tried by hand, the old rule, a flag stuck at 1,
+a flag never cleared and a flag loaded at the header or only at a swap are
+each caught by several runs. A flag whose reset is lost or whose load omits
+``pending_valid`` passes every run. Neither can be seen at a port, because
+every output after a reset or after an invalid GEOMETRY follows a valid
+frame start GEOMETRY, which loads the flag. The RTL loads the flag as 0 at
+an invalid GEOMETRY, where the model keeps it, and no output shows the
+difference for the same reason.
+

@@ -40,7 +40,10 @@ the routed database from an empty ``build/`` at release 1.2's flow, whose
 inputs those stages share (record r14). Run 23 (and 23E) repeats release
 1.3 as one uninterrupted ``make signoff`` from a fresh clone of the tagged
 commit ``6d018c1`` with an empty ``build/``, and gave run 22's databases
-byte for byte (record r15). The cell areas of
+byte for byte (record r15). Run 24M is the metal-only start of frame
+change on run 23's white level database, signed off whole, after three
+builds of the stage and a second route attempt for corner spacing
+(record r16). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -79,4 +82,5 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 22E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r14
 23    b8aa56c   GDS          +8.7 ps    0          +6.1 ps  0        0     10,787 um2  r15
 23E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r15
+24M   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r16
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
