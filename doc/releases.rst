@@ -14,19 +14,21 @@ Each release is a commit of the main branch, built and signed off by one
 following table. Tags were set in the working repository and may not travel
 with the branch, so the commit is the name of a release.
 
-======= =========== =========== ===================================== =======================
-Release Commit      Release run Databases                             Sign-off
-======= =========== =========== ===================================== =======================
-1.0     ``7bdeaac`` 14, 15      frozen, white level ECO               frozen PASS, ECO open
-1.1     ``8060546`` 16, 17      frozen, white level ECO               PASS, PASS
-1.2     ``b5d0521`` 21          frozen, white level ECO               OPEN, OPEN (power goal)
-1.3     ``6d018c1`` 22, 23      frozen, white level ECO               PASS, PASS
-1.4     see README  25          frozen, white level ECO, metal change see README
-======= =========== =========== ===================================== =======================
+======= =========== =========== ======================================= ====================================
+Release Commit      Release run Databases                               Sign-off
+======= =========== =========== ======================================= ====================================
+1.0     ``7bdeaac`` 14, 15      frozen, white level ECO                 frozen PASS, ECO open
+1.1     ``8060546`` 16, 17      frozen, white level ECO                 PASS, PASS
+1.2     ``b5d0521`` 21          frozen, white level ECO                 OPEN, OPEN (power goal)
+1.3     ``6d018c1`` 22, 23      frozen, white level ECO                 PASS, PASS
+1.4     --          not yet run frozen, white level ECO, start of frame PASS, PASS, PASS (runs 23, 23E, 24M)
+======= =========== =========== ======================================= ====================================
 
 The RTL of the frozen database is commit ``b8aa56c`` in every release. The
 white level change is the same set of patches in ``eco/`` from release 1.0
-on, and the metal-only start of frame change joins in release 1.4.
+on. The metal-only start of frame change is signed off on run 23's white
+level database (run 24M) and joins in release 1.4, which is made when one
+``make signoff`` builds all three levels from an empty ``build/``.
 
 2 Release 1.3
 =============
