@@ -67,11 +67,11 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 
 The state of each covering test is given in the following table. The
 function results are from commit ``b8aa56c``, and the layout results from
-the whole sign-off runs of release run 22 and its ECO 22E, which run 23
-and 23E, one ``make signoff`` from an empty ``build/``, repeated byte for
-byte (``runs/signoff.csv`` holds run 23's figures). The start of frame
-change has no release run yet, so this table stays at run 23. A test that
-has not run yet says so.
+the whole sign-off runs of release 1.4's release run 25 and its white
+level ECO 25E, one ``make signoff`` from an empty ``build/``
+(``runs/r17_release_1_4.rst``), whose databases and figures equal runs 22
+and 23's byte for byte. ``runs/signoff.csv`` holds run 25's figures. A
+test that has not run yet says so.
 
 ==== ===================================================================
 ID   Result
@@ -82,18 +82,18 @@ R2   ``test=reset`` and ``test=resets`` pass, and sign-off gatesim passes
      starts and from all ones (22 of 22)
 R3   Sign-off power reads 47.09 mW (frozen) and 47.08 mW (ECO) with the
      stated macro power, and static IR drop passes on both rails at
-     1.49% and 1.19% (runs 22 and 22E)
+     1.49% and 1.19% (runs 25 and 25E)
 R4   The 11 frozen cases (field 0) pass unchanged on the patched RTL
      (sign-off bench) and on the ECO's synthesized and final netlists
      from three random starts and from all ones (sign-off gatesim, 24 of
-     24 with ``test=white``, run 22E)
+     24 with ``test=white``, run 25E)
 R5   ``test=workload`` passes
 R6   ``test=workload`` passes, and the RTL assertion never fires
 R7   ``test=white`` passes on the patched RTL (finding E1) and on the
-     ECO's synthesized and final netlists (sign-off gatesim, run 22E)
+     ECO's synthesized and final netlists (sign-off gatesim, run 25E)
 R8   Spare pools with SDFH are on the chains, and the scan shift
      simulation passes through all 8 chains and their 102 lockup latches
-     on the final netlists of both databases (runs 22 and 22E)
+     on the final netlists of both databases (runs 25 and 25E)
 R9   Floorplan check passes at 53.07% on the frozen netlist
 R10  Counted in run record R01. Requantization is 28,176 cells, over the
      new budget too (Section 12 of the specification)
@@ -147,17 +147,17 @@ ID   Result
 ==== ===================================================================
 E1   ``test=white`` passes on the patched RTL (12 of 12 runs), and the
      sign-off gatesim runs every bench run on the ECO's final netlist
-     (run 14E, and again run 22E: 24 of 24 runs pass from three random
+     (run 14E, and again run 25E: 24 of 24 runs pass from three random
      starts and from all ones)
 E2   The ECO script takes 144 cells from the patched synthesis and
      reuses 21 spares under the new register names. Sign-off equiv of
      the final netlist against the resynthesized patched RTL passes
-     (run 14E; run 22E with 168 cells added)
+     (run 14E; run 25E with 168 cells added)
 E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
      register leaf net through a buffer, 6.3 ps from the register mean
      by the script's measure. Sign-off clocks (slew and port skew) and
      the scan shift through 8 chains pass on the ECO (run 14E: clock
-     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 22E: 51.8 ps and
+     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 25E: 51.8 ps and
      27.4 ps)
 E4   The incremental round rerouted only changed nets with 0
      violations in the frozen flow's repair rounds (62 nets in run 12, 82
@@ -172,8 +172,8 @@ E4   The incremental round rerouted only changed nets with 0
      sign-off routing and drc pass (``runs/r10_held_eco_route.rst``);
      run 17E: 285, with the same checks passing
      (``runs/r11_release_rerun.rst``); run 21E: 274
-     (``runs/r13_release_1_2.rst``); run 22E: 297
-     (``runs/r14_release_1_3.rst``)
+     (``runs/r13_release_1_2.rst``); runs 22E and 25E: 297
+     (``runs/r14_release_1_3.rst``, ``runs/r17_release_1_4.rst``)
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================
@@ -214,15 +214,16 @@ C5   medium   The routed slew repair gives every       The routed repair judges 
                                                        a lockup latch moves with its flip-flop
 ==== ======== ======================================== ============================================== ==========================================
 
-The state of each covering test is given in the following table, from the
-release run 22 and its ECO 22E (``runs/r14_release_1_3.rst``), which run
-23 and 23E repeated byte for byte (``runs/r15_release_run.rst``).
+The state of each covering test is given in the following table, from
+release 1.4's release run 25 and its ECO 25E
+(``runs/r17_release_1_4.rst``), which repeated runs 22 and 23 byte for
+byte (``runs/r14_release_1_3.rst``, ``runs/r15_release_run.rst``).
 
 ==== ===================================================================
 ID   Result
 ==== ===================================================================
 C1   Both configurations hold the allowance, and the structure check
-     passes on runs 22 and 22E (102 latches listed). Without it the check
+     passes on runs 25 and 25E (102 latches listed). Without it the check
      failed on run 18 (98 latches not listed)
 C2   The step is out of the tree stage, and it was shown to leave no
      wire gain after the next legalization. Two more builds of release
@@ -232,17 +233,17 @@ C2   The step is out of the tree stage, and it was shown to leave no
      byte-identical ``4_1_cts.odb``, ``5_2_route.odb`` and final frozen
      databases, and three ECO builds byte-identical final ECO
      databases (``runs/r14_release_1_3.rst``)
-C3   Sign-off hold passes in both modes at every corner on runs 22 and
-     22E (worst +6.1 and +5.9 ps, at FF). The own latch check passes on
+C3   Sign-off hold passes in both modes at every corner on runs 25 and
+     25E (worst +6.1 and +5.9 ps, at FF). The own latch check passes on
      both (since commit ``a04b292``, which lets D sit behind buffers of
      the launching QN net) and fails on the planted latch on the
      capturing leaf, on the ``DHLx`` and on one behind an inverter
-C4   On both databases of run 22 the six SDCs read back with every port
+C4   On both databases of run 25 the six SDCs read back with every port
      group at 0.0 ps from sign-off's, and the corrected models at 0.0 ps
      from flat timing; the bad SDC and the bad model fail. The model is
      corrected at the operating point that the check uses, so the check
      is not independent of the correction
-C5   Sign-off clock slew reads 51.8 ps at TT on runs 22 and 22E, and the
+C5   Sign-off clock slew reads 51.8 ps at TT on runs 25 and 25E, and the
      own port clock report passes at SS and FF on both (run 18's routed
      rounds added 6 ``BUFx4`` over 21 clock pins)
 ==== ===================================================================
@@ -286,9 +287,10 @@ M5   medium   An ``SDFHx1`` QN rises in about 334 ps   A spare ``INVx2`` drives 
               320 ps limit
 ==== ======== ======================================== ============================================== ==========================================
 
-The state of each covering test is given in the following table, from run
-24M (``runs/r16_metal_start_of_frame.rst``) and the function runs of
-``signoff/dre_metal.toml``.
+The state of each covering test is given in the following table, from
+release 1.4's release run 25M (``runs/r17_release_1_4.rst``), whose
+database and figures equal run 24M's (``runs/r16_metal_start_of_frame.rst``),
+and the function runs of ``signoff/dre_metal.toml``.
 
 ==== ===================================================================
 ID   Result

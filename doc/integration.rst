@@ -101,8 +101,9 @@ mean of 3.8 ps after the register mean at SS), and the read paths meet
 timing without it.
 
 Four builds of release 1.3 gave the same frozen database byte for byte,
-among them run 23, one ``make signoff`` from an empty ``build/``
-(``runs/r14_release_1_3.rst``, ``runs/r15_release_run.rst``), so these
+among them run 23, one ``make signoff`` from an empty ``build/``, and
+release 1.4's release run 25 gave it again (``runs/r14_release_1_3.rst``,
+``runs/r15_release_run.rst``, ``runs/r17_release_1_4.rst``), so these
 figures hold for any rebuild at eight threads.
 
 4 Timing at the boundary
@@ -185,7 +186,7 @@ inverter of the residual pool. Each pool keeps at least five flip-flops,
 one clock gate and at least one gate of each kind for a later change (the parser pool one inverter and one AO22).
 
 10 Power and IR drop
-===================
+====================
 
 The power of the frozen database on the bench's workload at TT and 943 ps
 is 47.09 mW, 4.28 mW of it in the clock network and 0.13 mW leakage, and
@@ -194,7 +195,7 @@ specification's 2% a rail (run 22, sign-off). 8.38% of the cells are SLVT;
 the rest of the logic is LVT and RVT. The SRAM macros have no power view,
 so their power is the stated 25.0 mW and both figures are estimates. The
 ECO database adds 168 cells and reads 47.08 mW (run 22E), and the start of
-frame database reads 47.08 mW as well (run 24M).
+frame database reads 47.08 mW as well (runs 24M and 25M).
 
 11 Sign-off state
 =================
@@ -203,9 +204,9 @@ The three databases are judged by the ``signoff`` command with the same
 locked limits (``signoff/dre.toml``, ``signoff/dre_eco.toml`` and
 ``signoff/dre_metal.toml``). The state of each is given in the README, and
 every item that is not met is a row of ``signoff/pending`` with its best
-figure and cause (none). The start of frame database is signed off on
-run 23's white level database (run 24M) and has not yet been rebuilt in one
-``make signoff`` with the other two. Not
+figure and cause (none). All three were built and signed off by one
+``make signoff`` from an empty ``build/``, release 1.4's release run 25
+(``runs/r17_release_1_4.rst``). Not
 judged by sign-off are the inside of the SRAM macros, which are black
 boxes in DRC and LVS and typical-only in timing, and 30,517 DRC markers in
 17 rules that stock blocks break too (run 22).

@@ -21,16 +21,55 @@ Release Commit      Release run Databases                               Sign-off
 1.1     ``8060546`` 16, 17      frozen, white level ECO                 PASS, PASS
 1.2     ``b5d0521`` 21          frozen, white level ECO                 OPEN, OPEN (power goal)
 1.3     ``6d018c1`` 22, 23      frozen, white level ECO                 PASS, PASS
-1.4     --          not yet run frozen, white level ECO, start of frame PASS, PASS, PASS (runs 23, 23E, 24M)
+1.4     ``10f1bce`` 25          frozen, white level ECO, start of frame PASS, PASS, PASS
 ======= =========== =========== ======================================= ====================================
 
 The RTL of the frozen database is commit ``b8aa56c`` in every release. The
 white level change is the same set of patches in ``eco/`` from release 1.0
-on. The metal-only start of frame change is signed off on run 23's white
-level database (run 24M) and joins in release 1.4, which is made when one
-``make signoff`` builds all three levels from an empty ``build/``.
+on. The metal-only start of frame change joins in release 1.4, whose
+release run builds all three levels from an empty ``build/``.
 
-2 Release 1.3
+2 Release 1.4
+=============
+
+Release 1.4 adds the third database: ``m_axis_tuser`` marks the start of a
+frame, built from spare cells with metal and vias alone on the white level
+database (Section 11.2 of the specification, record
+``runs/r16_metal_start_of_frame.rst``). The frozen RTL, the white level
+patches and every committed frozen and white level case are unchanged; the
+change is a set of patches in ``eco/metal/`` applied on top of the white
+level patches, and its layout stage (``eco/metal_layout.mk``) reconnects ten
+cells and routes 24 touched nets against the held wires of every other
+net. No cell is added, removed, resized or moved.
+
+Its release run is run 25 (``runs/r17_release_1_4.rst``): one ``make
+signoff THREADS=8`` in a fresh clone of commit ``10f1bce`` with ``build/``
+absent and an empty HOME, with nothing done by hand in its clone while it
+ran. It exited 0 after 4 h 24 min. Its frozen and white level databases,
+netlists and DEF equal run 23's (release 1.3) byte for byte at every stage,
+and its start of frame databases equal run 24's, so the sign-off figures
+of all three equal runs 23, 23E and 24M. ``runs/signoff.csv``, recorded
+again on run 25's databases, came out byte for byte as committed. The
+commits after ``10f1bce`` on the main branch change only documents and run
+records.
+
+The figures of release 1.4 are given in the following table.
+
+=========================================== ============= ============= ============= =======================
+Figure                                      Frozen (25)   ECO (25E)     Metal (25M)   Goal
+=========================================== ============= ============= ============= =======================
+power_mw                                    47.09         47.08         47.08         at most 48.0
+clock_power_mw                              4.28          4.28          4.28          at most 4.5
+placed_cells                                73,765        73,891        73,891        at most 74,000 / 74,200
+SLVT share                                  8.38%         8.47%         8.47%         at most 32%
+Setup at SS                                 +8.7 ps       +6.3 ps       +6.3 ps       at least 0
+Hold at FF                                  +6.1 ps       +5.9 ps       +5.9 ps       at least 0
+Worst signal slew at SS                     287.8 ps      287.3 ps      305.5 ps      at most 320 ps
+Cells added, removed, resized, moved        --            168, 0, 0, 0  0, 0, 0, 0    ECO 180 added; metal 0
+Nets rerouted                               --            297           24            at most 300; 40
+=========================================== ============= ============= ============= =======================
+
+3 Release 1.3
 =============
 
 Release 1.3 met the power goal of release 1.2 and made the routed repair
@@ -73,7 +112,7 @@ three other builds. It was not one ``make signoff`` from an empty
 at release 1.2's flow and was moved forward twice for the recorded rows of
 ``runs/signoff.csv`` alone. Run 23 is that uninterrupted build.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 (run 21) recovered clock power and cells. Its clock tree is
@@ -88,7 +127,7 @@ power_mw at 48.062 and 48.047 mW against 48.0 in ``signoff/pending``.
 Release 1.1 (run 17) had given 50.19 mW, 6.43 mW of clock power and 79,381
 placed cells, with 7,451 delay cells, 6,284 of them on scan inputs only.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 The release run of release 1.1 is run 16 (``runs/r10_held_eco_route.rst``):
@@ -109,7 +148,7 @@ at eight threads gave two databases, since the tree stage's
 ``optimize_mirroring`` broke a tie between equal orientations of a hold
 buffer differently from run to run. Both were signed off with their ECOs.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 (run 14, repeated exactly by the uninterrupted run 15 of

@@ -43,7 +43,11 @@ commit ``6d018c1`` with an empty ``build/``, and gave run 22's databases
 byte for byte (record r15). Run 24M is the metal-only start of frame
 change on run 23's white level database, signed off whole, after three
 builds of the stage and a second route attempt for corner spacing
-(record r16). The cell areas of
+(record r16). Run 25 (with 25E and 25M) is the release run of release 1.4,
+one ``make signoff`` of all three levels from a fresh clone of
+``10f1bce`` with an empty ``build/``, and gave run 23's frozen and white
+level databases and run 24M's start of frame database byte for byte
+(record r17). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -83,4 +87,7 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 23    b8aa56c   GDS          +8.7 ps    0          +6.1 ps  0        0     10,787 um2  r15
 23E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r15
 24M   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r16
+25    b8aa56c   GDS          +8.7 ps    0          +6.1 ps  0        0     10,787 um2  r17
+25E   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r17
+25M   patch     GDS          +6.3 ps    0          +5.9 ps  0        0     10,800 um2  r17
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

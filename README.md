@@ -14,18 +14,18 @@ the white level ECO on its routed database, and the start of frame change,
 made with metal and vias alone on the white level database, which is the
 one the ISP takes.
 
-![Routed DRE, start of frame database, run 24M](doc/img/dre_layout.png)
+![Routed DRE, start of frame database, run 25M (release 1.4)](doc/img/dre_layout.png)
 
 The picture is written by `flow/metal_picture.tcl`.
 
 ## Targets and results
 
-Each target of the specification is given below with the figures of run 23
-(frozen and white level databases, release 1.3) and run 24M (start of frame
-database). Figures that rest on the SRAMs' typical-only views (timing
+Each target of the specification is given below with the figures of release
+1.4's release run: run 25 (frozen database), 25E (white level) and 25M
+(start of frame). Figures that rest on the SRAMs' typical-only views (timing
 through a macro, power, IR) are estimates.
 
-| Target | Limit | Frozen (run 23) | White level (23E) | Start of frame (24M) | Source |
+| Target | Limit | Frozen (run 25) | White level (25E) | Start of frame (25M) | Source |
 |---|---|---|---|---|---|
 | Clock, setup at SS with OCV | 943 ps | +8.7 ps | +6.3 ps | +6.3 ps (flag path +7.2 ps by the flow) | sign-off |
 | Hold at SS, TT and FF | 0 ps | +18.4, +13.0 and +6.1 ps | +8.5, +9.0 and +5.9 ps | +8.5, +9.0 and +5.9 ps | sign-off |
@@ -54,13 +54,13 @@ is empty.
 
 | Level | Configuration | Sign-off | Own checks | State |
 |---|---|---|---|---|
-| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 23) | all pass | signed off |
-| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 23E) | all pass | signed off |
-| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 24M) | all pass | signed off on run 23's databases |
+| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | all pass | signed off, release 1.4 |
+| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | all pass | signed off, release 1.4 |
+| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | all pass | signed off, release 1.4 |
 
-The start of frame database was built and signed off from run 23's white level database (run 24, `runs/r16_metal_start_of_frame.rst`), and a second build of its stages from a clean clone gave the same databases, netlist, DEF and SPEF byte for byte. One `make signoff` of all three levels from an empty `build/` has not been run for this state, so release 1.4 is not yet made. The own checks (four-state reset simulation of the netlist, scan shift through the 8 chains and 102 lockup latches, SLVT share, port clock report, floorplan and scan check) and the hand-off checks (six standalone SDCs and three Liberty models within 5 ps, the bad SDC, bad model and moved LEF pin failing) pass on the start of frame database.
+All three databases were built and signed off by one `make signoff THREADS=8` from an empty `build/` in a fresh clone of commit `10f1bce` (run 25, `runs/r17_release_1_4.rst`). Its frozen and white level databases equal release 1.3's (run 23) byte for byte, and its start of frame database equals run 24M's (`runs/r16_metal_start_of_frame.rst`). The own checks (four-state reset simulation of the netlist, scan shift through the 8 chains and 102 lockup latches, SLVT share, port clock report, floorplan and scan check) and the hand-off checks (six standalone SDCs and three Liberty models within 5 ps, the bad SDC and bad model failing, and for the start of frame database its LEF pins equal to the white level database's, with a moved pin failing) passed on all three databases in that run.
 
-The checks of runs 23, 23E and 24M are given in the following table.
+The checks of runs 25, 25E and 25M are given in the following table.
 
 | Class | Checks | Frozen | White level | Start of frame |
 |---|---|---|---|---|
@@ -69,13 +69,12 @@ The checks of runs 23, 23E and 24M are given in the following table.
 | Layout | placement, macros, grid, routing, power, ir | pass | pass | pass |
 | Decks | drc, lvs | pass | pass | pass |
 | Timing | corners, parasitics, sdc, constrained, exceptions, slack, clocks, electrical | pass | pass | pass |
-| Project | record | pass | pass | N/A (first record) |
+| Project | record | pass | pass | pass |
 | Not applicable | antenna, rebuilt, levels, faults | the kit has no antenna rules, nothing is rebuilt | same | same |
 
 ## Releases
 
-Release 1.3 is commit `6d018c1`, built by run 23. The start of frame change is signed off on its own database (run 24M) but has no release run yet. The
-history of releases 1.0 to 1.3 is in `doc/releases.rst`.
+Release 1.4 is commit `10f1bce`, built and signed off by run 25 (25, 25E, 25M): one `make signoff THREADS=8` in a fresh clone with `build/` absent and an empty HOME, which exited 0 after 4 h 24 min. The commits after it on the main branch change only documents and run records. Release 1.3 is commit `6d018c1` (run 23). The history of releases 1.0 to 1.4 is in `doc/releases.rst`.
 
 ## Use
 
@@ -99,8 +98,9 @@ mutants four threads and the placement eleven (`make ci THREADS=11`). CI passed 
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of all three databases, the three whole sign-off runs and the project's own scripts on each set of final views; fails if any of them fails |
 
 Thread counts are pinned by `THREADS` (default 8). At eight threads every
-stage of the frozen and white level builds has repeated byte for byte
-(`runs/r14_release_1_3.rst`, `runs/r15_release_run.rst`).
+stage of the three levels has repeated byte for byte
+(`runs/r14_release_1_3.rst`, `runs/r15_release_run.rst`,
+`runs/r17_release_1_4.rst`).
 
 ## Tools
 
@@ -119,5 +119,5 @@ repository. The flow reads the ASAP7 platform of `$FLOW_HOME` in place.
 | `doc/verification.rst` | Reference model, testbench runs and functional results |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off views and integration notes |
-| `doc/releases.rst` | Releases 1.0 to 1.3 |
+| `doc/releases.rst` | Releases 1.0 to 1.4 |
 | `runs/` | Table of layout runs and a record of each run that decided something |
