@@ -90,6 +90,12 @@ bad SDC and the bad model failed as they must. The start of frame
 database's LEF has the white level database's 156 pins, and the moved
 ``m_axis_tuser`` pin fails that comparison, as it must.
 
+After the run, ``make handoff THREADS=8`` in the same clone rebuilt the
+standalone SDCs of all three databases and ran the three hand-off sets
+again, with the same results: 18 SDCs and 9 models within 5 ps, the bad SDC
+and the bad model failing on each database, the 156 LEF pins equal and the
+moved pin failing. It exited 0 after 38 minutes.
+
 The metal stage took two route attempts, as in run 24: the first left the
 10 corner spacing violations against held wires, and the second routed 5
 touched nets again under 10 blockages to 0 violations. Its changed GDS

@@ -84,7 +84,7 @@ testbench, coverage and mutants through `signoff run --only`, takes the
 design through synthesis, floorplan and placement, runs `signoff run
 --early` on the placed database, and holds the placed design to the
 floorplan and scan targets with the project's own checks. CI gives the
-mutants four threads and the placement eleven (`make ci THREADS=11`). CI passed in 980 s on the landing of commit `ae2fbbf`, and `.ci/run` on a clean clone of commit `d0ec4ea` with an empty HOME passed in 15 min 17 s.
+mutants four threads and the placement eleven (`make ci THREADS=11`). CI passed in 953 s on the landing of commit `10f1bce`, and `.ci/run` on a clean clone of commit `553b584` with an empty HOME passed in 17 min 30 s.
 
 | Target | Result |
 |---|---|
