@@ -51,7 +51,9 @@
       "+test=malformed",
       "+test=random_a +seed=4",
       "+test=random_b +seed=5",
-      "+test=random_c +seed=7"
+      "+test=random_c +seed=7",
+      "+test=port_reset +seed=9",
+      "+test=scan_shift +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

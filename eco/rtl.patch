@@ -26,7 +26,7 @@
      end
    end
  
---- a/rtl/dre_white_clamp.sv
+--- /dev/null
 +++ b/rtl/dre_white_clamp.sv
 @@ -0,0 +1,20 @@
 +// ============================================================================
@@ -124,7 +124,7 @@
    end
 --- a/rtl/dre.sv
 +++ b/rtl/dre.sv
-@@ -74,6 +74,7 @@
+@@ -82,6 +82,7 @@
    logic [13:0] rows_written;
    logic        stripe_start;
    logic        geometry_done;
@@ -132,7 +132,7 @@
    logic [13:0] schedules_done;
    logic        sequencer_idle;
    logic        output_idle;
-@@ -183,6 +184,7 @@
+@@ -192,6 +193,7 @@
      .rows_written        (rows_written),
      .stripe_start        (stripe_start),
      .geometry_done       (geometry_done),
@@ -140,7 +140,7 @@
      .schedules_done      (schedules_done),
      .sequencer_idle      (sequencer_idle),
      .output_idle         (output_idle)
-@@ -346,6 +348,8 @@
+@@ -355,6 +357,8 @@
      .skip_slot         (skip_slot),
      .first_output_row  (first_output_row),
      .output_width      (output_width),

@@ -42,6 +42,14 @@ module dre #(
 
   always_ff @(posedge clk) reset_unit <= {UNITS{reset_sampled}};
 
+  // The stream port registers close at the first edge that samples rst_n
+  // low and stay closed until the unit reset has acted and ended: rst_n
+  // itself and reset_sampled clear them here, and each port unit adds its
+  // own copy and its own reset register.
+  logic port_off;
+
+  assign port_off = ~rst_n | reset_sampled;
+
   // Chains are stitched in the netlist
   assign scan_out = 8'd0;
 
@@ -148,6 +156,7 @@ module dre #(
     .clk           (clk),
     .scan_en       (scan_en),
     .reset_in      (reset_unit[0]),
+    .port_off      (port_off),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -364,6 +373,7 @@ module dre #(
     .clk           (clk),
     .scan_en       (scan_en),
     .reset_in      (reset_unit[9]),
+    .port_off      (port_off),
     .beat_valid    (out_beat_valid),
     .beat_data     (out_beat_data),
     .beat_last     (out_beat_last),

@@ -373,11 +373,18 @@ module dre_line_buffer (
   // Checks
   // ==========================================================================
 
+  // The checks judge functional state. Scan shift (scan_en at 1) leaves the
+  // registers holding scan data, so the checks are held off from the first
+  // cycle of a shift until a reset has acted.
+  logic check_off;
+
+  always_ff @(posedge clk) check_off <= scan_en | (check_off & ~reset);
+
   // An input row write never meets a read of the same word, and no write
   // reaches the width of the row it writes (W_in for luma and skip, and
   // W_in - 2, W_in - 4 and W_in - 6 for the layer buffers).
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en && !check_off) begin
       assert (!(input_write && read_luma && (input_address == read_address)));
       assert (!(input_write && skip_read && (input_address == skip_address)));
       assert (!input_write || ({1'b0, input_address} < input_width));
@@ -390,7 +397,7 @@ module dre_line_buffer (
     assign layer_width = input_width - 8'(2 * (group + 1));
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && !scan_en && !check_off) begin
         assert (!(|row_write_enable[group]) || ({1'b0, row_write_address} < layer_width));
       end
     end

@@ -616,9 +616,16 @@ module dre_requant #(
   // Checks
   // ==========================================================================
 
+  // The checks judge functional state. Scan shift (scan_en at 1) leaves the
+  // registers holding scan data, so the checks are held off from the first
+  // cycle of a shift until a reset has acted.
+  logic check_off;
+
+  always_ff @(posedge clk) check_off <= scan_en | (check_off & ~reset);
+
   // The lane words never reload while a column that reads them is in flight
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en && !check_off) begin
       assert (!(lane_load && (valid_0 || valid_1 || valid_2 || valid_3 || valid_4)));
     end
   end

@@ -201,8 +201,15 @@ module dre_residual #(
   // Checks
   // ==========================================================================
 
+  // The checks judge functional state. Scan shift (scan_en at 1) leaves the
+  // registers holding scan data, so the checks are held off from the first
+  // cycle of a shift until a reset has acted.
+  logic check_off;
+
+  always_ff @(posedge clk) check_off <= scan_en | (check_off & ~reset);
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en && !check_off) begin
       assert (!(push && (count == (POINTER_BITS+1)'(QUEUE_DEPTH))) || pop);
     end
   end

@@ -6,6 +6,7 @@ module dre_stream_in (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        reset_in,
+  input  logic        port_off,
 
   // Input stream
   input  logic [63:0] s_axis_tdata,
@@ -78,6 +79,9 @@ module dre_stream_in (
     end
   end
 
+  // s_axis_tready is 0 after every edge that samples rst_n low and until the
+  // reset has ended (port_off, then this unit's copy, then its register), so
+  // no beat is taken while the logic behind the port is in reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready         <= 1'b0;
@@ -86,7 +90,7 @@ module dre_stream_in (
       expect_header <= 1'b1;
       geometry_hold <= 1'b0;
     end else begin
-      ready         <= ~skid_valid_next & ~geometry_hold_next;
+      ready         <= ~skid_valid_next & ~geometry_hold_next & ~port_off & ~reset_in;
       head_valid    <= head_valid_next;
       skid_valid    <= skid_valid_next;
       geometry_hold <= geometry_hold_next;

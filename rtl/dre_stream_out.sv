@@ -6,6 +6,7 @@ module dre_stream_out (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        reset_in,
+  input  logic        port_off,
 
   // From the output queue
   input  logic        beat_valid,
@@ -60,6 +61,9 @@ module dre_stream_out (
   // and a beat is accepted only while skid_valid is clear.
   assign out_gate_on = skid_valid | beat_take;
 
+  // m_axis_tvalid is 0 after every edge that samples rst_n low and until the
+  // reset has ended (port_off, then this unit's copy, then its register): the
+  // beat on the port is dropped there and the row in progress is cut.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid  <= 1'b0;
@@ -67,7 +71,9 @@ module dre_stream_out (
       out_user   <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (out_load) begin
+      if (port_off | reset_in) begin
+        out_valid <= 1'b0;
+      end else if (out_load) begin
         out_valid <= skid_valid | beat_take;
       end
       if (out_fill) begin

@@ -4,7 +4,7 @@
 
 --- a/rtl/dre.sv
 +++ b/rtl/dre.sv
-@@ -75,6 +75,7 @@ module dre #(
+@@ -83,6 +83,7 @@
    logic        stripe_start;
    logic        geometry_done;
    logic [9:0]  pending_white;
@@ -12,7 +12,7 @@
    logic [13:0] schedules_done;
    logic        sequencer_idle;
    logic        output_idle;
-@@ -185,6 +186,7 @@ module dre #(
+@@ -194,6 +195,7 @@
      .stripe_start        (stripe_start),
      .geometry_done       (geometry_done),
      .pending_white       (pending_white),
@@ -20,7 +20,7 @@
      .schedules_done      (schedules_done),
      .sequencer_idle      (sequencer_idle),
      .output_idle         (output_idle)
-@@ -350,6 +352,7 @@ module dre #(
+@@ -359,6 +361,7 @@
      .output_width      (output_width),
      .stripe_start      (stripe_start),
      .pending_white     (pending_white),
@@ -30,7 +30,7 @@
      .pixel_row_end     (pixel_row_end),
 --- a/rtl/dre_parser.sv
 +++ b/rtl/dre_parser.sv
-@@ -35,6 +35,7 @@ module dre_parser (
+@@ -35,6 +35,7 @@
    output logic        stripe_start,
    output logic        geometry_done,
    output logic [9:0]  pending_white,
@@ -38,7 +38,7 @@
    input  logic [13:0] schedules_done,
    input  logic        sequencer_idle,
    input  logic        output_idle
-@@ -228,8 +229,10 @@ module dre_parser (
+@@ -228,8 +229,10 @@
        geometry_valid <= 1'b0;
        input_width    <= '0;
        input_rows     <= '0;
@@ -51,7 +51,7 @@
      end
 --- a/rtl/dre_residual.sv
 +++ b/rtl/dre_residual.sv
-@@ -24,6 +24,7 @@ module dre_residual #(
+@@ -24,6 +24,7 @@
    // White level of the next stripe
    input  logic        stripe_start,
    input  logic [9:0]  pending_white,
@@ -59,7 +59,7 @@
  
    // Residual pixels
    input  logic        pixel_valid,
-@@ -138,7 +139,7 @@ module dre_residual #(
+@@ -138,7 +139,7 @@
    always_ff @(posedge sum_clk) begin
      sum_pixel <= limited;
      sum_last  <= pixel_x == output_width - 8'd1;
