@@ -222,10 +222,14 @@ The luma and skip memories are never written and read at the same word in
 the same cycle. Where the input row's write meets a read of the same column,
 the write waits one cycle.
 
-The sustained throughput, with both streams at full rate, is at most 40
-cycles per output pixel (about 31 at six pixels across the array). It is
-measured between the first beats of two output rows at least 8 rows apart in
-a steady stripe, divided by the pixels of the rows between them.
+For stripes of ``N = 20``, with both streams at full rate, the sustained
+throughput is at most 40 cycles per output pixel. The built array, five
+pixels across, gives 34.5 in the workload run of the testbench. Every
+narrower stripe takes more cycles a pixel, up to 71.2 at ``N = 1``, and a
+stripe of ``N`` up to 5 takes more than 40 (``scripts/throughput.py``, on
+the same workload). Throughput is measured between the first beats of two
+output rows at least 8 rows apart in a steady stripe, divided by the pixels
+of the rows between them.
 
 6 Arithmetic
 ============

@@ -43,7 +43,7 @@
  
  3.3 Weight sets and bank swap
  -----------------------------
-@@ -251,7 +260,8 @@
+@@ -255,7 +264,8 @@
  
  ``A_l[y][x][o] = r``, so every activation into L2 to L4 is 0 to 127, and
  ``A_4`` is the signed residual. Output pixel ``x`` of output row ``y`` is
@@ -53,7 +53,7 @@
  
  7 Software state
  ================
-@@ -263,7 +273,8 @@
+@@ -267,7 +277,8 @@
  Register                Set by                 Reset value
  ======================= ====================== ===============================
  Geometry (N, H_in)      GEOMETRY taking effect None loaded
@@ -63,7 +63,7 @@
  Row count               ROW written            0
  Active set valid        Bank swap              0
  Next set complete       SCALES with 25 words   0
-@@ -287,6 +298,10 @@
+@@ -291,6 +302,10 @@
  GEOMETRY while a stripe runs                 Rows already received finish and
                                               leave first. Input stalls until
                                               the geometry takes effect
@@ -74,7 +74,7 @@
  Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
  followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                               they write the other bank
-@@ -314,9 +329,10 @@
+@@ -318,9 +333,10 @@
  is output.
  
  Reset clears the control state (Section 7): packets in progress, the

@@ -63,7 +63,7 @@
  
  5 Processing order
  ==================
-@@ -274,6 +283,7 @@
+@@ -278,6 +287,7 @@
  ======================= ====================== ===============================
  Geometry (N, H_in)      GEOMETRY taking effect None loaded
  White level ``W``       GEOMETRY taking effect 0, which limits at 1023
@@ -71,7 +71,7 @@
  Pending geometry and W  GEOMETRY header        None
  Row count               ROW written            0
  Active set valid        Bank swap              0
-@@ -298,10 +308,10 @@
+@@ -302,10 +312,10 @@
  GEOMETRY while a stripe runs                 Rows already received finish and
                                               leave first. Input stalls until
                                               the geometry takes effect
@@ -86,7 +86,7 @@
  Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
  followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                               they write the other bank
-@@ -329,10 +339,18 @@
+@@ -333,10 +343,18 @@
  is output.
  
  Reset clears the control state (Section 7): packets in progress, the

@@ -35,7 +35,7 @@ typical-only views (timing through a macro, power, IR) are estimates.
 | Clock pin slew | 60 ps | 51.8 ps | 51.8 ps | 51.8 ps | 54.8 ps | sign-off |
 | Port registers against the register mean | 47.15 ps | -29.9 to +19.1 ps at SS | -27.4 to +18.8 ps at SS | -27.4 to +18.8 ps at SS | **-49.6 to +22.0 ps at SS, 4 of 214 over** | own script |
 | Signal slew | 320 ps | 287.8 ps at SS | 287.3 ps at SS | 305.5 ps at SS (the flag's QN wire) | pass (sign-off) | sign-off |
-| Throughput | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | 34.53 | `test=workload` |
+| Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | 34.53 | `test=workload` |
 | Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized, 73,765 placed | 69,653, 73,891 | 69,727, 73,891 | 69,727 synthesized, 73,424 placed | sign-off |
 | Starting utilization | 53% | 53.07% | unchanged | unchanged | 65.57% (set by the slot) | floorplan check |
 | Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
