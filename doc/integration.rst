@@ -124,12 +124,24 @@ sign-off command's port skew check requires.
 5 Reset and start-up
 ====================
 
-``rst_n`` is synchronous and acts three cycles after it is sampled. It
-needs no synchronizer in the block, so the SoC must deliver it synchronous
-to ``clk``. After reset no weight set is active and no geometry is loaded.
-Software must send the WEIGHTS and SCALES packets of a set, then a GEOMETRY
-packet with the frame start bit, before the first ROW packet. The full
-sequence and every field are in *DRE interface*.
+``rst_n`` is synchronous. It needs no synchronizer in the block, so the SoC
+must deliver it synchronous to ``clk``. Both stream ports close at the first
+edge that samples ``rst_n`` low (edge ``n``) and stay closed until the reset
+has acted and ended. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 after
+every edge from ``n`` to ``m + 2``, where ``m`` is the first edge that
+samples ``rst_n`` high again, so no beat is taken or offered in that time.
+The control registers take their reset values at edge ``n + 3``, and
+``s_axis_tready`` returns after edge ``m + 3`` (*DRE interface*, Section 9).
+
+A reset cuts the output row in progress, without its TLAST. A receiver that
+is not reset with the DRE must drop the cut row and resynchronize at the next
+beat with ``m_axis_tuser`` set, which in the start of frame database is the
+first beat of the next frame (Section 7).
+
+After reset no weight set is active and no geometry is loaded. Software must
+send the WEIGHTS and SCALES packets of a set, then a GEOMETRY packet with the
+frame start bit, before the first ROW packet. The full sequence and every
+field are in *DRE interface*.
 
 6 White level
 =============

@@ -47,9 +47,9 @@ Port                  Dir   Width Edge   Function
 A beat is transferred at a rising edge of ``clk`` at which both TVALID and
 TREADY are high. Both streams keep the AXI4-Stream rules: once the DRE raises
 ``m_axis_tvalid`` it holds it, and holds ``m_axis_tdata``, ``m_axis_tlast``
-and ``m_axis_tuser`` unchanged, until the beat is transferred. The DRE may
-lower ``s_axis_tready`` at any time, and never depends on ``s_axis_tvalid``
-to raise it.
+and ``m_axis_tuser`` unchanged, until the beat is transferred or a reset
+drops it (Section 9). The DRE may lower ``s_axis_tready`` at any time, and
+never depends on ``s_axis_tvalid`` to raise it.
 
 ``scan_en`` must be 0 in functional operation. With ``scan_en`` at 1 every
 flip-flop of the block shifts, ``scan_in[i]`` feeding chain ``i`` and chain
@@ -198,9 +198,10 @@ Output row ``y`` of a stripe holds ``W_out`` restored pixels in ``N`` beats.
 Pixel ``k`` of beat ``j`` is column ``6j + k`` of the row, in bits
 ``10k+9:10k``. Bits 63:60 are 0. ``m_axis_tlast`` is set on the last beat of
 every output row, and ``m_axis_tuser`` on the first beat of output row 0 of
-every stripe. Rows leave in order and always whole: a beat leaves as soon as
-its six pixels are computed, and every output row that is started is
-finished, also when its stripe is ended early by a GEOMETRY packet.
+every stripe. Rows leave in order. A beat leaves as soon as its six pixels
+are computed, and every output row that is started is finished, also when
+its stripe is ended early by a GEOMETRY packet. A reset cuts the output row
+in progress, without its TLAST.
 
 5 Processing order
 ==================
@@ -307,20 +308,27 @@ Reset in mid-traffic                         See Section 9
 9 Reset
 =======
 
-``rst_n`` is sampled on every rising edge of ``clk`` and reaches the control
-registers three cycles later. If ``rst_n`` is first sampled low at edge
-``n``, every control register holds its reset value after edge ``n + 3``, so
-``s_axis_tready`` and ``m_axis_tvalid`` are 0 from then on. Beats offered
-before that are taken normally, and their effect is lost in the reset. If
-``rst_n`` is first sampled high again at edge ``m``, ``s_axis_tready`` is 1
-after edge ``m + 3``, so a beat offered in the first cycle after the reset
-ends is transferred at edge ``m + 4``. ``m_axis_tvalid`` stays 0 until there
-is output.
+``rst_n`` is sampled on every rising edge of ``clk``. Let edge ``n`` be the
+first that samples it low and edge ``m`` the first that samples it high
+again. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 after every edge from
+``n`` to ``m + 2``, so no beat is transferred at edges ``n + 1`` to
+``m + 3``. A beat offered in that time is not taken, and the beat on the
+output is dropped unless it is transferred at edge ``n``. Every control
+register holds its reset value after every edge from ``n + 3`` to ``m + 2``.
+If ``rst_n`` stays high, ``s_axis_tready`` is 1 after edge ``m + 3``, so a
+beat offered in the first cycle after the reset ends is transferred at edge
+``m + 4``. ``m_axis_tvalid`` stays 0 until there is output.
+
+A WEIGHTS or SCALES word whose beat is transferred at edge ``n`` may or may
+not be written. So may an earlier word whose beat still waits in the input
+behind a ROW packet at edge ``n``, because the reset drops the beats that
+wait there.
 
 Reset clears the control state (Section 7): packets in progress, the
 geometry, the schedule, the output buffer and the set flags. It leaves the
 weight banks, the line buffers, the requantization registers and other
-datapath registers as they were, and none of these is visible before new
-configuration has overwritten it. After a reset software must send a
-complete set, ending with SCALES, and a GEOMETRY with the frame start bit
-before any output is given.
+datapath registers as they were. Bank 0, the next set after a reset, keeps
+its words, so a SCALES packet of 25 words completes it as Section 3.3 gives.
+The line buffers and the datapath registers are not visible before they have
+been written again. After a reset a set must be completed and a GEOMETRY
+with the frame start bit must take effect before any output is given.

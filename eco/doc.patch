@@ -43,7 +43,7 @@
  
  3.3 Weight sets and bank swap
  -----------------------------
-@@ -255,7 +264,8 @@
+@@ -256,7 +265,8 @@
  
  ``A_l[y][x][o] = r``, so every activation into L2 to L4 is 0 to 127, and
  ``A_4`` is the signed residual. Output pixel ``x`` of output row ``y`` is
@@ -53,7 +53,7 @@
  
  7 Software state
  ================
-@@ -267,7 +277,8 @@
+@@ -268,7 +278,8 @@
  Register                Set by                 Reset value
  ======================= ====================== ===============================
  Geometry (N, H_in)      GEOMETRY taking effect None loaded
@@ -63,7 +63,7 @@
  Row count               ROW written            0
  Active set valid        Bank swap              0
  Next set complete       SCALES with 25 words   0
-@@ -291,6 +302,10 @@
+@@ -292,6 +303,10 @@
  GEOMETRY while a stripe runs                 Rows already received finish and
                                               leave first. Input stalls until
                                               the geometry takes effect
@@ -74,23 +74,26 @@
  Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
  followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                               they write the other bank
-@@ -318,9 +333,10 @@
- is output.
+@@ -325,10 +340,12 @@
+ wait there.
  
  Reset clears the control state (Section 7): packets in progress, the
 -geometry, the schedule, the output buffer and the set flags. It leaves the
 -weight banks, the line buffers, the requantization registers and other
--datapath registers as they were, and none of these is visible before new
--configuration has overwritten it. After a reset software must send a
--complete set, ending with SCALES, and a GEOMETRY with the frame start bit
--before any output is given.
+-datapath registers as they were. Bank 0, the next set after a reset, keeps
+-its words, so a SCALES packet of 25 words completes it as Section 3.3 gives.
+-The line buffers and the datapath registers are not visible before they have
+-been written again. After a reset a set must be completed and a GEOMETRY
+-with the frame start bit must take effect before any output is given.
 +geometry and white level, the schedule, the output buffer and the set flags.
 +It leaves the weight banks, the line buffers, the requantization registers
-+and other datapath registers as they were, and none of these is visible
-+before new configuration has overwritten it. After a reset software must
-+send a complete set, ending with SCALES, and a GEOMETRY with the frame start
-+bit before any output is given. A GEOMETRY whose header was taken but which
-+had not taken effect is lost in the reset, with its white level.
++and other datapath registers as they were. Bank 0, the next set after a
++reset, keeps its words, so a SCALES packet of 25 words completes it as
++Section 3.3 gives. The line buffers and the datapath registers are not
++visible before they have been written again. After a reset a set must be
++completed and a GEOMETRY with the frame start bit must take effect before
++any output is given. A GEOMETRY whose header was taken but which had not
++taken effect is lost in the reset, with its white level.
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -32,8 +32,9 @@

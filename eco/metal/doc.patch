@@ -38,19 +38,20 @@
  
  A GEOMETRY packet with an output width outside 1 to 20, or with fewer than 9
  input rows, also ends the current stripe but loads no geometry, and its frame
-@@ -205,11 +206,19 @@
+@@ -205,12 +206,19 @@
  
  Output row ``y`` of a stripe holds ``W_out`` restored pixels in ``N`` beats.
  Pixel ``k`` of beat ``j`` is column ``6j + k`` of the row, in bits
 -``10k+9:10k``. Bits 63:60 are 0. ``m_axis_tlast`` is set on the last beat of
 -every output row, and ``m_axis_tuser`` on the first beat of output row 0 of
--every stripe. Rows leave in order and always whole: a beat leaves as soon as
--its six pixels are computed, and every output row that is started is
--finished, also when its stripe is ended early by a GEOMETRY packet.
-+``10k+9:10k``. Bits 63:60 are 0. Rows leave in order and always whole: a beat
-+leaves as soon as its six pixels are computed, and every output row that is
-+started is finished, also when its stripe is ended early by a GEOMETRY
-+packet.
+-every stripe. Rows leave in order. A beat leaves as soon as its six pixels
+-are computed, and every output row that is started is finished, also when
+-its stripe is ended early by a GEOMETRY packet. A reset cuts the output row
+-in progress, without its TLAST.
++``10k+9:10k``. Bits 63:60 are 0. Rows leave in order. A beat leaves as soon
++as its six pixels are computed, and every output row that is started is
++finished, also when its stripe is ended early by a GEOMETRY packet. A reset
++cuts the output row in progress, without its TLAST.
 +
 +``m_axis_tlast`` is set on the last beat of every output row, and
 +``m_axis_tuser`` marks the start of a frame, as in the AXI4-Stream video
@@ -63,7 +64,7 @@
  
  5 Processing order
  ==================
-@@ -278,6 +287,7 @@
+@@ -279,6 +287,7 @@
  ======================= ====================== ===============================
  Geometry (N, H_in)      GEOMETRY taking effect None loaded
  White level ``W``       GEOMETRY taking effect 0, which limits at 1023
@@ -71,7 +72,7 @@
  Pending geometry and W  GEOMETRY header        None
  Row count               ROW written            0
  Active set valid        Bank swap              0
-@@ -302,10 +312,10 @@
+@@ -303,10 +312,10 @@
  GEOMETRY while a stripe runs                 Rows already received finish and
                                               leave first. Input stalls until
                                               the geometry takes effect
@@ -86,25 +87,29 @@
  Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
  followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                               they write the other bank
-@@ -333,10 +343,18 @@
- is output.
+@@ -340,12 +349,20 @@
+ wait there.
  
  Reset clears the control state (Section 7): packets in progress, the
 -geometry and white level, the schedule, the output buffer and the set flags.
 -It leaves the weight banks, the line buffers, the requantization registers
--and other datapath registers as they were, and none of these is visible
--before new configuration has overwritten it. After a reset software must
--send a complete set, ending with SCALES, and a GEOMETRY with the frame start
--bit before any output is given. A GEOMETRY whose header was taken but which
--had not taken effect is lost in the reset, with its white level.
+-and other datapath registers as they were. Bank 0, the next set after a
+-reset, keeps its words, so a SCALES packet of 25 words completes it as
+-Section 3.3 gives. The line buffers and the datapath registers are not
+-visible before they have been written again. After a reset a set must be
+-completed and a GEOMETRY with the frame start bit must take effect before
+-any output is given. A GEOMETRY whose header was taken but which had not
+-taken effect is lost in the reset, with its white level.
 +geometry with its white level and frame start flag, the schedule, the output
 +buffer and the set flags. It leaves the weight banks, the line buffers, the
-+requantization registers and other datapath registers as they were, and none
-+of these is visible before new configuration has overwritten it. After a
-+reset software must send a complete set, ending with SCALES, and a GEOMETRY
-+with the frame start bit before any output is given. A GEOMETRY whose header
-+was taken but which had not taken effect is lost in the reset, with its white
-+level and frame start bit.
++requantization registers and other datapath registers as they were. Bank 0,
++the next set after a reset, keeps its words, so a SCALES packet of 25 words
++completes it as Section 3.3 gives. The line buffers and the datapath
++registers are not visible before they have been written again. After a reset
++a set must be completed and a GEOMETRY with the frame start bit must take
++effect before any output is given. A GEOMETRY whose header was taken but
++which had not taken effect is lost in the reset, with its white level and
++frame start bit.
 +
 +The reset value of the frame start flag never reaches ``m_axis_tuser``. No
 +set is active after a reset, and only a GEOMETRY with the frame start bit
