@@ -55,7 +55,9 @@ never depends on ``s_axis_tvalid`` to raise it.
 flip-flop of the block shifts, ``scan_in[i]`` feeding chain ``i`` and chain
 ``i`` driving ``scan_out[i]``. The chains invert between flip-flops, so a
 pattern must be computed for the chain and not only shifted. ``scan_out`` is
-driven low in the RTL and carries the chains only in the netlist.
+driven low in the RTL and carries the chains only in the netlist. After a
+shift the registers hold scan data, and the block must be reset before
+functional use.
 
 3 Input packets
 ===============
@@ -79,13 +81,14 @@ Tag      Name     Payload
 A packet with any other tag is consumed up to its TLAST beat and has no
 effect. A packet's beats after the ones that its type uses are consumed and
 dropped up to TLAST. After a reset the first beat accepted is taken as a
-header, whatever came before it.
+header, whatever came before it. Bits of a header or payload word that this
+section does not assign to a field are ignored.
 
 3.2 GEOMETRY
 ------------
 
 The GEOMETRY header fields are listed in the following table. Bits that are
-not listed are ignored and should be written as 0.
+not listed should be written as 0.
 
 ========= ============== =====================================================
 Bits      Field          Meaning
@@ -113,8 +116,9 @@ computed.
 
 A GEOMETRY packet with an output width outside 1 to 20, or with fewer than 9
 input rows, also ends the current stripe but loads no geometry, and its frame
-start bit is ignored. Every ROW packet is then dropped until a valid GEOMETRY
-packet has taken effect.
+start bit is ignored. Like a valid one, it holds the input until the last
+output beat of the ending stripe has left. Every ROW packet is then dropped
+until a valid GEOMETRY packet has taken effect.
 
 3.3 Weight sets and bank swap
 -----------------------------
@@ -183,7 +187,7 @@ A ROW packet carries one input row of ``W_in`` luma pixels in
 ``ceil(W_in / 6)`` payload beats. Pixel ``k`` of a beat, ``k`` from 0 to 5,
 is in bits ``10k+9:10k`` and is column ``6j + k`` of the row, where ``j`` is
 the beat's index in the payload. Bits 63:60 and pixels at column ``W_in`` or
-beyond are ignored. Other bits of the ROW header are ignored.
+beyond are ignored.
 
 The rows of a stripe are numbered from 0 in order of arrival. A ROW whose
 TLAST comes before its last payload beat is completed with zero pixels. Beats
@@ -291,7 +295,8 @@ WEIGHTS or SCALES while a stripe runs        Written to the next set. The
                                              are unchanged
 GEOMETRY while a stripe runs                 Rows already received finish and
                                              leave first. Input stalls until
-                                             the geometry takes effect
+                                             they have left and any bank swap
+                                             is done (Section 3.2)
 Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
 followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                              they write the other bank

@@ -4,7 +4,7 @@
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -91,7 +91,7 @@
+@@ -94,7 +94,7 @@
  Bits      Field          Meaning
  ========= ============== =====================================================
  63:56     tag            ``0x01``
@@ -13,7 +13,7 @@
  32        frame start    The stripe is the first of a frame
  29:16     input rows     Rows of the stripe, ``H_in``, valid from 9 to 16383
  4:0       output width   Output beats a row, ``N``, valid from 1 to 20
-@@ -99,7 +99,9 @@
+@@ -102,7 +102,9 @@
  
  The output width is ``W_out = 6 N`` pixels and the input width is
  ``W_in = W_out + 8`` columns, so the widest stripe has 128 input and 120
@@ -24,7 +24,7 @@
  
  A GEOMETRY packet acts on its header beat and ends the current stripe. The
  DRE finishes every output row
-@@ -111,10 +113,17 @@
+@@ -114,11 +116,18 @@
  fewer output rows. Rows of the stripe that have not arrived are never
  computed.
  
@@ -35,15 +35,16 @@
 +
  A GEOMETRY packet with an output width outside 1 to 20, or with fewer than 9
  input rows, also ends the current stripe but loads no geometry, and its frame
- start bit is ignored. Every ROW packet is then dropped until a valid GEOMETRY
--packet has taken effect.
-+packet has taken effect. The white level of such a packet is loaded but can
-+never be seen, because the next valid GEOMETRY replaces it before any output
-+row.
+ start bit is ignored. Like a valid one, it holds the input until the last
+ output beat of the ending stripe has left. Every ROW packet is then dropped
+-until a valid GEOMETRY packet has taken effect.
++until a valid GEOMETRY packet has taken effect. The white level of such a
++packet is loaded but can never be seen, because the next valid GEOMETRY
++replaces it before any output row.
  
  3.3 Weight sets and bank swap
  -----------------------------
-@@ -256,7 +265,8 @@
+@@ -260,7 +269,8 @@
  
  ``A_l[y][x][o] = r``, so every activation into L2 to L4 is 0 to 127, and
  ``A_4`` is the signed residual. Output pixel ``x`` of output row ``y`` is
@@ -53,7 +54,7 @@
  
  7 Software state
  ================
-@@ -268,7 +278,8 @@
+@@ -272,7 +282,8 @@
  Register                Set by                 Reset value
  ======================= ====================== ===============================
  Geometry (N, H_in)      GEOMETRY taking effect None loaded
@@ -63,10 +64,10 @@
  Row count               ROW written            0
  Active set valid        Bank swap              0
  Next set complete       SCALES with 25 words   0
-@@ -292,6 +303,10 @@
- GEOMETRY while a stripe runs                 Rows already received finish and
+@@ -297,6 +308,10 @@
                                               leave first. Input stalls until
-                                              the geometry takes effect
+                                              they have left and any bank swap
+                                              is done (Section 3.2)
 +GEOMETRY with a new white level while rows   Those rows leave limited by the
 +of the ending stripe are computed or held    old white level. The new level
 +                                             applies from output row 0 of the
@@ -74,7 +75,7 @@
  Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
  followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                               they write the other bank
-@@ -325,10 +340,12 @@
+@@ -330,10 +345,12 @@
  wait there.
  
  Reset clears the control state (Section 7): packets in progress, the

@@ -13,7 +13,7 @@
  ``m_axis_tready``     in    1     east   Output beat accepted
  ===================== ===== ===== ====== ====================================
  
-@@ -92,7 +92,7 @@
+@@ -95,7 +95,7 @@
  ========= ============== =====================================================
  63:56     tag            ``0x01``
  49:40     white level    Largest restored pixel value, ``W``. 0 selects 1023
@@ -22,7 +22,7 @@
  29:16     input rows     Rows of the stripe, ``H_in``, valid from 9 to 16383
  4:0       output width   Output beats a row, ``N``, valid from 1 to 20
  ========= ============== =====================================================
-@@ -113,10 +113,11 @@
+@@ -116,10 +116,11 @@
  fewer output rows. Rows of the stripe that have not arrived are never
  computed.
  
@@ -38,7 +38,7 @@
  
  A GEOMETRY packet with an output width outside 1 to 20, or with fewer than 9
  input rows, also ends the current stripe but loads no geometry, and its frame
-@@ -205,12 +206,19 @@
+@@ -209,12 +210,19 @@
  
  Output row ``y`` of a stripe holds ``W_out`` restored pixels in ``N`` beats.
  Pixel ``k`` of beat ``j`` is column ``6j + k`` of the row, in bits
@@ -64,7 +64,7 @@
  
  5 Processing order
  ==================
-@@ -279,6 +287,7 @@
+@@ -283,6 +291,7 @@
  ======================= ====================== ===============================
  Geometry (N, H_in)      GEOMETRY taking effect None loaded
  White level ``W``       GEOMETRY taking effect 0, which limits at 1023
@@ -72,10 +72,10 @@
  Pending geometry and W  GEOMETRY header        None
  Row count               ROW written            0
  Active set valid        Bank swap              0
-@@ -303,10 +312,10 @@
- GEOMETRY while a stripe runs                 Rows already received finish and
+@@ -308,10 +317,10 @@
                                               leave first. Input stalls until
-                                              the geometry takes effect
+                                              they have left and any bank swap
+                                              is done (Section 3.2)
 -GEOMETRY with a new white level while rows   Those rows leave limited by the
 -of the ending stripe are computed or held    old white level. The new level
 -                                             applies from output row 0 of the
@@ -87,7 +87,7 @@
  Frame start GEOMETRY with a complete set,    The packets behind the GEOMETRY
  followed at once by WEIGHTS of a later set   wait until the swap is done, so
                                               they write the other bank
-@@ -340,12 +349,20 @@
+@@ -345,12 +354,20 @@
  wait there.
  
  Reset clears the control state (Section 7): packets in progress, the
