@@ -373,12 +373,12 @@ East      613 ps         302 ps         Outputs straight from skid buffer
 South     472 ps         443 ps         Reset enters one register
 ========= ============== ============== ====================================
 
-``m_axis_tready`` reaches only the skid buffer's registers and their clock
-gate enables, so nothing else in the block sees it within a cycle. The read
-of a macro (about 240 ps with the 10% derate) is followed by one register
-near the macro, and every macro input comes from a register. Placed timing
-at SS, with scan flip-flops, clock gates, OCV and uncertainty, must come
-within 5% of the period (47 ps) before routing starts.
+``m_axis_tready`` reaches only the skid buffer's registers, so nothing else
+in the block sees it within a cycle. The read of a macro (about 240 ps with
+the 10% derate) is followed by one register near the macro, and every macro
+input comes from a register. Placed timing at SS, with scan flip-flops, clock
+gates, OCV and uncertainty, must come within 5% of the period (47 ps) before
+routing starts.
 
 10 Sign-off
 ===========
