@@ -169,11 +169,15 @@ cells and nets and 10% on the macros, whose only view is typical.
 
 ``rst_n`` is synchronous and active low. It enters one register near the
 south pins, and a copy of that register for each unit drives a last
-register inside the unit, so every control register sees the reset exactly
-three cycles after ``rst_n`` is sampled. Only control registers are reset.
-A synchronous reset reaches a gated register only while its clock runs, so
-the enable of every clock gate whose group holds reset registers is ORed
-with that group's reset.
+register inside the unit, so every control register sees the reset three
+cycles after ``rst_n`` is sampled. The two stream port registers (``ready``
+in ``dre_stream_in`` and ``out_valid`` in ``dre_stream_out``) are also
+cleared by ``rst_n`` itself, by the first register and by their unit's
+copy, so both ports close at the first edge that samples ``rst_n`` low and
+stay closed until the unit reset has ended. Only control registers are
+reset. A synchronous reset reaches a gated register only while its clock
+runs, so the enable of every clock gate whose group holds reset registers is
+ORed with that group's reset.
 
 Every enabled register group is clocked through ``dre_clock_gate``, an
 ICGx1 cell with its test enable on ``scan_en``. No clock gate enable
@@ -370,7 +374,8 @@ West      425 ps         490 ps         Input slice registers take the
                                         stream directly
 East      613 ps         302 ps         Outputs straight from skid buffer
                                         registers at the edge
-South     472 ps         443 ps         Reset enters one register
+South     472 ps         443 ps         Reset enters one register and the
+                                        two stream port registers
 ========= ============== ============== ====================================
 
 ``m_axis_tready`` reaches only the skid buffer's registers, so nothing else

@@ -117,7 +117,7 @@
  ``dre_stream_out``      East-edge skid buffer                            300
  ``dre_sequencer``       Layer, row and group schedule, interlocks        900
  ======================= ================================================ ========
-@@ -400,15 +402,51 @@
+@@ -405,15 +407,51 @@
  ----------------
  
  After freeze the residual add clamps to a programmable white level, held in
