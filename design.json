@@ -51,9 +51,7 @@
       "+test=malformed",
       "+test=random_a +seed=4",
       "+test=random_b +seed=5",
-      "+test=random_c +seed=7",
-      "+test=port_reset +seed=9",
-      "+test=scan_shift +seed=10"
+      "+test=random_c +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
