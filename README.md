@@ -105,6 +105,7 @@ six and the derivative's five (`make ci THREADS=6 COMPACT_THREADS=5`).
 | `make metal` | The start of frame change on the white level database (`eco/metal_layout.mk`: spare hook-up, route of the touched nets against held wires, final views, instance report, pictures, GDS and the changed layers) |
 | `make eco-src eco-cases eco-bench eco-mutants`, `make metal-src metal-cases metal-bench metal-mutants` | The patched sources, cases, testbench, coverage and mutants of each change |
 | `make compact`, `make signoff-compact`, `make compact-handoff` | The derivative (`flow/compact.mk`, settings in `flow/levels/dre_compact.tcl`): its GDS; its sign-off run, own checks and views; its views alone |
+| `python3 scripts/throughput.py` | Cycles per output pixel of the workload at each stripe width (default N = 1 to 5 and 20), from the model's cases and the testbench under Verilator |
 | `make -f flow/compact.mk ir-estimate` | Static IR estimate of the derivative's placed database at the candidate strap pitches of the specification |
 | `make handoff` | The hand-off views of all four databases (GDS, LEF, Liberty at SS, TT and FF with an early view, netlist, SPEF, a standalone SDC for each mode and corner, pin order), each SDC read back against that database's sign-off run, the Liberty model compared with flat timing, the start of frame database's LEF pins compared with the white level database's, and the derivative's LEF pin order compared with the start of frame database's |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of all four databases, the four whole sign-off runs and the project's own scripts on each set of final views, with the released chain (8 threads) beside the derivative (7 threads); fails if any of them fails |
