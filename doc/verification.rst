@@ -29,11 +29,14 @@ with the gaps that the case asks for, and ``m_axis_tready`` with random and
 scripted stalls seeded by ``+seed``. It checks the following:
 
 - every output beat (tdata, tlast, tuser), in order, against the model
-- the AXI4-Stream hold rule on the output
+- the AXI4-Stream hold rule on the output, under which ``m_axis_tvalid``
+  may fall from edge n of a reset on, and which is not applied from the
+  start of a scan shift to the end of the reset after it
 - after each valid GEOMETRY, that no input beat is accepted before the
   previous stripe's output has left
-- the reset timing of the interface at every reset, power-up included:
-  ready and valid low from edge n + 3, and a beat offered as the reset ends
+- the reset rule of the interface at every reset, power-up included, in
+  every run. ``s_axis_tready`` and ``m_axis_tvalid`` must be 0 after every
+  edge from n to m + 2, and a beat offered as the reset ends must be
   transferred at edge m + 4
 - output before a mid-traffic reset as an in-order prefix of the model's
 - 3,000 quiet cycles at the end with no further output
@@ -41,7 +44,8 @@ scripted stalls seeded by ``+seed``. It checks the following:
 
 The RTL adds assertions of its own: no line-buffer write address reaches the
 width of what it writes, and the input row write never meets a read of the
-same luma or skip word in one cycle.
+same luma or skip word in one cycle. They are held off from the first cycle
+of a scan shift until a reset has acted.
 
 The runs are listed in the following table.
 
@@ -65,15 +69,43 @@ Run                 Content
                     without a new set, a partial WEIGHTS packet right behind
                     a frame-start GEOMETRY, a short SCALES, L4 ReLU
 ``reset``           Reset in mid-traffic, reset while an output beat waits,
-                    reset after a swap with the input idle
+                    reset after a swap with the input idle, then the reset
+                    phases
 ``resets``          Ten resets swept across one row's schedule, one inside
-                    SCALES and one while a GEOMETRY waits on a stalled output
+                    SCALES and one while a GEOMETRY waits on a stalled
+                    output, then the reset phases
 ``malformed``       Rows before configuration, unknown tags, overlong and
                     short packets, invalid geometries, ``H_in`` = 16383
 ``random_a``, ``b`` Random packets, widths 1 to 20, short and long rows,
                     random resets
 ``random_c``        As above with 40% gaps on both streams
 =================== =========================================================
+
+The reset phases follow the case's own traffic and its 3,000 quiet cycles in
+``reset`` and ``resets``. After a reset of 1 to 4 cycles they replay the
+case's last set and frame start stripe, each time cut by a planned reset,
+and the output of each cut stripe is compared as an in-order prefix. The
+whole stripe is replayed and compared once more after the last reset. A
+run fails when a planned reset does not meet its trigger within 20,000
+cycles, or when a reset planned on a waiting output beat finds none. The
+phases are listed in the following table.
+
+=============== ==============================================================
+Phase           Content
+=============== ==============================================================
+Port            Five resets with ten WEIGHTS and SCALES sets offered behind
+                the rows and no random gaps. ``rst_n`` is low for 2 to 5
+                cycles while an output beat waits and an input beat is
+                taken, for 2 to 5 cycles while output beats leave back to
+                back, for one cycle 750 to 1,000 cycles after the output
+                hold starts, and as 0, 1, 0 with ``rst_n`` low again at
+                m + 1 and at m + 2 or m + 3
+Scan            40 shifts of 300 cycles with random ``scan_in``, ``rst_n``
+                high and ``s_axis_tvalid`` and ``m_axis_tready`` at 0, each
+                followed after 0 to 3 cycles by a reset of 1 to 4 cycles.
+                Thirty start 0 to 479 cycles after the GEOMETRY is taken,
+                16 cycles apart, and ten anywhere in the stripe
+=============== ==============================================================
 
 3 Results
 =========
