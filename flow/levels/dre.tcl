@@ -69,7 +69,7 @@ set level(padding) 1
 
 # Retries of the routed repair rounds' route after a pin without an access
 # point
-set level(eco_route_retries) 0
+set level(eco_route_retries) 2
 
 # ==============================================================================
 # Floorplan check
