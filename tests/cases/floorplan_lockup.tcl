@@ -98,9 +98,11 @@ proc lockup_insert {block chain position name {master DLLx1_ASAP7_75t_L} {step 1
     $load disconnect
     $load connect $output
 
+    # On the flop's own site, which is clear of every keep-out, since a site
+    # beside it can fall within a macro's
     set box [$beside getBBox]
     $latch setOrient [$beside getOrient]
-    $latch setLocation [$box xMax] [$box yMin]
+    $latch setLocation [$box xMin] [$box yMin]
     $latch setPlacementStatus PLACED
     return [list $latch $launch $capture]
 }
