@@ -127,14 +127,21 @@ foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
 pin_access -verbose 0
-if {$left ne "0"} {
-    utl::error FLW 142 "attempt $attempt: the router ended with [expr {$left eq {} ? "a pin without access" : "$left violations"}]; held nets named: $held_named"
+if {$left eq {}} {
+    utl::error FLW 142 "attempt $attempt: the router ended with a pin without access; held nets named: $held_named"
 }
 
 set report $reports/metal_check_$attempt.rpt
 drt::check_drc -box $area -output_file $report -marker_name metal_check
 odb::dbMarkerCategory_destroy [$block findMarkerCategory metal_check]
 set violations [touched_violations $report]
+
+# A violation that the router leaves against a held wire is taken like one
+# found once the held wires are back, so the touched net is routed again
+# around a blockage. One that names no touched net stops the stage.
+if {$left ne "0" && ![llength $violations]} {
+    utl::error FLW 142 "attempt $attempt: the router ended with $left violations, none on a touched net; held nets named: $held_named"
+}
 utl::info FLW 148 "attempt $attempt: [llength $violations] violations on touched nets after the held wires are back"
 
 if {[llength $violations]} {
