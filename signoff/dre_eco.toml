@@ -115,18 +115,18 @@ reason    = "bits 41 and 40 of each stage 2 sum are loaded with 1 at every updat
 [frozen]
 start  = "build/dre/final/dre.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
-except = ["u_parser.spare_sdfhx1_3", "u_parser.spare_sdfhx1_3_tie",
+except = ["u_parser.spare_sdfhx1_1", "u_parser.spare_sdfhx1_1_tie",
+          "u_parser.spare_sdfhx1_2", "u_parser.spare_sdfhx1_2_tie",
+          "u_parser.spare_sdfhx1_3", "u_parser.spare_sdfhx1_3_tie",
           "u_parser.spare_sdfhx1_5", "u_parser.spare_sdfhx1_5_tie",
           "u_parser.spare_sdfhx1_8", "u_parser.spare_sdfhx1_8_tie",
-          "u_parser.spare_sdfhx1_9", "u_parser.spare_sdfhx1_9_tie",
-          "u_parser.spare_sdfhx1_10", "u_parser.spare_sdfhx1_10_tie",
           "u_parser.spare_sdfhx1_11", "u_parser.spare_sdfhx1_11_tie",
           "u_parser.spare_sdfhx1_12", "u_parser.spare_sdfhx1_12_tie",
           "u_parser.spare_sdfhx1_13", "u_parser.spare_sdfhx1_13_tie",
           "u_parser.spare_sdfhx1_14", "u_parser.spare_sdfhx1_14_tie",
           "u_parser.spare_sdfhx1_15", "u_parser.spare_sdfhx1_15_tie",
           "u_residual.spare_icgx1_0", "u_residual.spare_icgx1_0_tie",
-          "u_residual.spare_sdfhx1_5", "u_residual.spare_sdfhx1_5_tie",
+          "u_residual.spare_sdfhx1_6", "u_residual.spare_sdfhx1_6_tie",
           "u_residual.spare_sdfhx1_7", "u_residual.spare_sdfhx1_7_tie",
           "u_residual.spare_sdfhx1_8", "u_residual.spare_sdfhx1_8_tie",
           "u_residual.spare_sdfhx1_9", "u_residual.spare_sdfhx1_9_tie",
