@@ -17,8 +17,11 @@ are ``VDD`` and ``VSS``, fed from the block's M9 straps. Signal routing
 inside the block uses M1 to M7, so the SoC may route over it on M8 and M9
 only where the power grid allows.
 
-Three databases are handed over. The frozen database is the RTL of commit
-``b8aa56c`` as laid out by ``make``. The white level database is the frozen
+Three databases are handed over, those of release 1.4. The frozen database
+is the RTL of commit ``b8aa56c`` as laid out by ``make``. In that RTL both
+stream ports stay open for three cycles after ``rst_n`` is first sampled
+low. Section 5 gives the reset rule of the repaired RTL (commit
+``a23b215``), whose databases are not signed off yet. The white level database is the frozen
 one with the white level change of the specification's Section 11.1, made
 as an ECO with the outline, pins, pin order and macro placement unchanged.
 The start of frame database is the white level one with the change of

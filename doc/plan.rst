@@ -294,10 +294,11 @@ recomputed when the RTL changes until the RTL is frozen, and the floorplan
 check refuses a stale value. Run 4 of the run table was placed in an
 earlier outline of 469 rows for the netlist with Booth encoding.
 
-The RTL is frozen at commit ``b8aa56c``, whose netlist has 69,540 cells.
-Its floorplan database holds 15,947.1 um2 of cells, taps and macros, which
+The RTL was frozen at commit ``b8aa56c``, whose netlist had 69,540 cells.
+Its floorplan database held 15,947.1 um2 of cells, taps and macros, which
 is 53.07% of the 454-row core, so the outline is fixed as given in the
-following table.
+following table. The reset repair of the stream ports (commit ``a23b215``)
+keeps it, at 15,947.9 um2 and 53.07% (run 27).
 
 =================== ====================== ==========
 Outline             Width x height (um)    Area (um2)
@@ -485,10 +486,12 @@ The first synthesis gave 81,957 cells at P = 6 and 75,989 at P = 5, so P is
 requantization lanes were pipelined (R02) the design had 79,629 cells with
 Booth encoding and 69,540 without it, which is the synthesis in use.
 
-The RTL is frozen at commit ``b8aa56c``, and the outline of Section 7 with
-it. The frozen netlist holds 69,540 cells, which the sign-off command counts
-as 69,524, under the ceiling of 100,000 cells. Its cells are given by unit
-in the following table, against the plan of Section 3. Clock gates are
+The RTL was frozen at commit ``b8aa56c``, and the outline of Section 7 with
+it. That netlist holds 69,540 cells, which the sign-off command counts as
+69,524, under the ceiling of 100,000 cells. The frozen RTL with the reset
+repair of the stream ports (commit ``a23b215``) synthesizes to 69,545 cells
+by the sign-off command's count (run 27). The cells of commit ``b8aa56c``
+are given by unit in the following table, against the plan of Section 3. Clock gates are
 counted in the unit that holds them, and each SRAM wrapper with its unit.
 
 ======================= ========= ========= ===========

@@ -29,6 +29,17 @@ white level change is the same set of patches in ``eco/`` from release 1.0
 on. The metal-only start of frame change joins in release 1.4, whose
 release run builds all three levels from an empty ``build/``.
 
+After release 1.4 the flow took per-level outline settings, the
+derivative's flow, hand-off SDCs that name their source database by its
+path in the repository, and the routed repair retry after DRT-1231. With
+those scripts the released chain was rebuilt and equals release 1.4 byte
+for byte at every stage (``runs/r18_compact_derivative.rst``, section 7).
+Commit ``a23b215`` then repaired the frozen RTL, so that both stream ports
+close at the first edge that samples ``rst_n`` low. Every database of the
+repaired RTL differs from release 1.4's, and run 27
+(``runs/r19_reset_repair.rst``) has not signed them off, so release 1.4
+stays the released set.
+
 2 Release 1.4
 =============
 

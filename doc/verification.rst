@@ -111,9 +111,11 @@ Scan            40 shifts of 300 cycles with random ``scan_in``, ``rst_n``
 =========
 
 The results of ``signoff run signoff/dre.toml --only
-lock,design,bench,coverage,mutants`` at commit ``b8aa56c`` (P = 5, the
-frozen RTL) are given in the following table. The same figures came out of
-the whole sign-off run of run 9.
+lock,design,bench,coverage,mutants`` at commit ``ecabe35`` (P = 5, the
+frozen RTL with the reset repair of the stream ports and this testbench)
+are given in the following table. The same figures came out of the whole
+sign-off run of run 27, and of commit ``b8aa56c`` with the testbench before
+the port rule and the reset phases.
 
 =============== ==============================================================
 Check           Result
@@ -140,6 +142,13 @@ No.   Mutant                                       Why no output changes
 101   Every requantization lane active in L4       Only lane 0 is written in L4
 111   Pass end decoded outside the drain state     Its conditions are true only in that state
 ===== ============================================ =============================================
+
+The RTL checks are held off from a scan shift until a reset has acted, but
+not from power-up. A Verilator run of the RTL from a random start (seed
+12) fails the requantization lane check at time 0 in every run, before the
+first reset has acted. The RTL runs of sign-off pass, and the gate-level
+runs carry no RTL checks. It is a listed weakness of the checks, not of the
+design.
 
 The netlist checks of the whole sign-off run of run 13 and the project's
 own scripts on its final netlist are given in the following table.

@@ -51,7 +51,12 @@ level databases and run 24M's start of frame database byte for byte
 (``dre_compact``): two density settings judged at global route, and the
 third setting, with M7 straps at half the pitch, signed off whole, which
 fails only the port register clock offset and the missing record row
-(record r18). The cell areas of
+(record r18). Run 27 (with 27E, 27M and 27C) lays out the four levels
+again from the RTL with the stream ports closed in reset, from a fresh
+clone with an empty ``build/``: the frozen and white level databases fail
+only hold on three output data registers, the start of frame route did not
+come clean in three attempts, and the derivative fails one signal slew
+(record r19). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -97,4 +102,8 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 26a   patch     Routed       +5.4 ps    0          +8.6 ps  0        0     --          r18
 26b   patch     Global route +5.1 ps    0          +8.3 ps  0        --    --          r18
 26    patch     GDS          +4.3 ps    0          +5.2 ps  0        0     10,764 um2  r18
+27    a23b215   GDS          +7.1 ps    0          -13.8 ps 0        0     10,798 um2  r19
+27E   patch     GDS          +7.8 ps    0          -13.5 ps 0        0     10,811 um2  r19
+27M   patch     Metal route  --         --         --       --       --    --          r19
+27C   patch     GDS          +4.7 ps    0          +5.4 ps  0        0     10,778 um2  r19
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

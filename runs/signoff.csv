@@ -1,30 +1,30 @@
 name,figure,value
 dre,bench_cycles_per_pixel,34.533
-dre,cell_area_um2,10787.3
+dre,cell_area_um2,10798.4
 dre,core_area_um2,30051.7
 dre,die_area_um2,31120.1
 dre,excepted_endpoints,0
 dre,exceptions,1
-dre,hold_slack_ns,0.006051
+dre,hold_slack_ns,-0.013754
 dre,period_ns,0.943
-dre,power_mw,47.0925
-dre,setup_slack_ns,0.008688
-dre,synth_cells,69524
-dre,timed_endpoints,55492
-dre,wire_length_um,442928
+dre,power_mw,47.4567
+dre,setup_slack_ns,0.007097
+dre,synth_cells,69545
+dre,timed_endpoints,55510
+dre,wire_length_um,445106
 dre_eco,bench_cycles_per_pixel,34.533
-dre_eco,cell_area_um2,10799.8
+dre_eco,cell_area_um2,10811.1
 dre_eco,core_area_um2,30051.7
 dre_eco,die_area_um2,31120.1
 dre_eco,excepted_endpoints,0
 dre_eco,exceptions,1
-dre_eco,hold_slack_ns,0.005859
+dre_eco,hold_slack_ns,-0.013459
 dre_eco,period_ns,0.943
-dre_eco,power_mw,47.0775
-dre_eco,setup_slack_ns,0.006277
-dre_eco,synth_cells,69653
-dre_eco,timed_endpoints,55535
-dre_eco,wire_length_um,446965
+dre_eco,power_mw,47.4468
+dre_eco,setup_slack_ns,0.007804
+dre_eco,synth_cells,69804
+dre_eco,timed_endpoints,55553
+dre_eco,wire_length_um,449005
 dre_metal,bench_cycles_per_pixel,34.533
 dre_metal,cell_area_um2,10799.8
 dre_metal,core_area_um2,30051.7

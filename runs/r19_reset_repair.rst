@@ -1,0 +1,215 @@
+.. ============================================================================
+.. r19_reset_repair.rst    Run 27: the four levels after the reset repair
+.. ============================================================================
+
+===============================================
+R19 Run 27: the four levels after the reset repair
+===============================================
+
+1 The run
+=========
+
+The stream port registers now close at the first edge that samples
+``rst_n`` low, and the RTL checks are held off from a scan shift until a
+reset has acted (commit ``a23b215``). Both change the frozen RTL, so every
+level was laid out again from synthesis: run 27 (frozen), 27E (white level
+ECO on 27's routed database), 27M (start of frame change on 27E) and 27C
+(the derivative). The testbench gained the port rule at every reset and the
+reset and scan phases of the ``reset`` and ``resets`` runs (commit
+``ecabe35``), and the bench, gate-level runs, coverage and mutants of the
+sign-off runs below use it.
+
+Runs 27 and 27C were started side by side at eight and seven threads in a
+fresh clone of commit ``1fa9e8a`` with ``build/`` absent. The released chain
+ran ``make metal THREADS=8`` and the derivative ``make compact
+COMPACT_THREADS=7``. The white level and start of frame sign-off sources
+were written with ``make eco-src metal-src``. Each sign-off run and the own
+checks of each level ran as ``signoff-released`` and ``signoff-compact``
+give them, level by level as the databases came out, with ``--record`` on
+the released levels. The run was not one ``make signoff``.
+
+========================================= ============ ===================================
+Step                                      Finished     Note
+========================================= ============ ===================================
+Synthesis, frozen and derivative          05:53
+Detailed route, frozen                    06:45
+First routed repair, frozen               06:53        stopped with DRT-1231 (section 2)
+Routed repair rounds, frozen (resumed)    07:14, 07:25 ``eco_route_retries`` 2
+Power recovery, final database            07:28
+Derivative final database and GDS         07:10
+Derivative sign-off                       07:28        7 threads
+White level ECO final database and GDS    08:05
+Start of frame route, attempt 1           08:10        stopped with FLW-0142 (section 4)
+Frozen GDS and sign-off                   08:30        4 threads
+Start of frame route, attempts 1 to 3     08:43        stopped with FLW-0143 (section 4)
+White level ECO sign-off                  08:45        4 threads
+========================================= ============ ===================================
+
+2 Routed repair of the frozen database
+=======================================
+
+The first routed repair round stopped in its detailed route::
+
+    [ERROR DRT-1231] Pin u_window/window\[541\]$_DFF_P_/SE does not have access point
+    Error: eco_repair.tcl, 232 DRT-1231
+
+This is the stop that the derivative's repair met in run 26 (record R18),
+on another pin. The released levels had ``eco_route_retries`` at 0, so the
+route was not tried again. The setting is now 2 for the released levels
+too (commit ``eed7f76``). The level file is an input of every stage's
+stamp, but the setting is read only by the route of the repair rounds, so
+the stamps of the stages up to the routed database's extraction were
+rewritten by hand and the run went on from the first repair round, whose
+second attempt routed net ``net7500`` whole::
+
+    [WARNING FLW-0045] route attempt 1 stopped at u_window/window\[541\]$_DFF_P_/SE, net net7500 routed again whole
+
+A clean build of the released chain at eight threads, from commit
+``eed7f76`` with ``build/`` absent, ran beside the run. Its synthesis and
+every frozen stage database from ``1_synth.odb`` to ``5_5_vt.odb`` equal run
+27's byte for byte, so the hand-written stamps changed nothing.
+
+3 Hold at the output skid buffer
+================================
+
+Sign-off of the frozen database fails hold at every corner on three
+endpoints, from ``m_axis_tready`` to the output data registers::
+
+    fail hold/func/FF: -0.013754 ns (at least 0), m_axis_tready to u_stream_out/out_data[47]$_DFFE_PP_/D; 3 of 22404 endpoints miss, by 0.03339 ns in all
+    fail hold/func/SS: -0.003678 ns (at least 0), m_axis_tready to u_stream_out/out_data[47]$_DFFE_PP_/D; 2 of 22404 endpoints miss, by 0.006966 ns in all
+
+The input delay is taken from the mean register clock arrival (217.8 ps at
+FF), while ``out_data`` is clocked through ``u_out_gate`` and two gated
+tree levels at 255.3 ps, 37.5 ps later. The data path from the port is
+three cells (37.7 ps at FF). The miss is already in the clock tree stage
+(``cts_hold.rpt``, -17.7 ps at ``out_data[47]``) and after global route
+(-18.8 ps). Neither routed repair round could close it::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    repaired                 ss  setup      7.3  hold     -5.0
+    repaired                 ff  setup    129.2  hold    -14.2
+
+The same paths have only 7.3 ps of setup at SS within the 302 ps that the
+east budget leaves, and a hold buffer of about 15 ps at FF costs about
+25 ps at SS. The fix belongs in the clock of the ``out_data`` group, which
+must come within about 15 ps of the mean at FF (an earlier tap for
+``u_out_gate``, or one gated tree level fewer), not on the data path. The
+port register check of the frozen database passes (106.3 ps port skew in
+sign-off). That change has not been made, so run 27 is not signed off. The
+white level ECO database carries the same miss (section 5).
+
+4 Start of frame route
+======================
+
+The first route attempt of the metal change stopped, because the router
+itself left one short against a held wire::
+
+    violation type: Short
+        srcs: net:net7552 net:u_parser/frame_start_valid
+        bbox = (143.6710, 82.5660) - (143.7080, 82.5840) on Layer M2
+    [ERROR FLW-0142] attempt 1: the router ended with 1 violations; held nets named: net7552
+
+The route script stopped on any violation that the router left, and took
+only violations found after the held wires were back into the next
+attempt. A violation left between a touched net and a held wire is now
+taken the same way, so the touched net is routed again around a blockage,
+and one that names no touched net still stops the stage (commit
+``226bcda``). The stage was run again from its edit database. Its three
+attempts routed 15, 5 and 2 touched nets under 0, 7 and 9 blockages, and
+the third left one violation on a touched net::
+
+    [INFO FLW-0148] attempt 3: 1 violations on touched nets after the held wires are back
+    [ERROR FLW-0143] touched nets not routed clean after 3 attempts
+
+So run 27M has no database. The start of frame flag nets
+(``u_parser/frame_start_valid`` and ``u_parser/_0366_``) meet held wires
+near the parser at each attempt, and each blockage moves them onto the
+next. A larger blockage margin or a fourth attempt was not tried.
+
+5 Results
+=========
+
+The sign-off runs gave::
+
+    SIGNOFF FAIL dre (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dre_eco (not signed off): 27 passed; failed: frozen, slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dre_compact (not signed off): 26 passed; failed: clocks, electrical; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The white level ECO took spares ``u_parser.spare_sdfhx1_1`` and ``_2`` and
+``u_residual.spare_sdfhx1_6`` where it had taken ``u_parser`` spares 9 and 10
+and ``u_residual`` spare 5, so its ``[frozen]`` table listed three spares that
+did not change and missed three that did. The table now lists the spares
+of this layout, still 20 flip-flops and one clock gate, and the ``frozen``
+check passes on run 27E alone (``--only frozen``, 5 of 5 items). Its other
+miss is the hold of section 3 (-13.5 ps at FF), carried from the frozen
+database. It added 173 cells (goal 180) and routed 289 nets again (goal
+300).
+
+The derivative's ``clocks`` check failed only on its pending row, under
+which nothing fails any more (its port registers now lie from -24.2 to
++6.4 ps of the register mean at SS), so the row was removed. Its
+``electrical`` check fails on one window net that feeds the five
+``u_window/g_staging[*].stored[161]`` D pins at 322.3 ps of slew at SS
+against 320 ps, which the routed repair left. It is listed as pending.
+
+The figures are given in the following table, against release 1.4.
+
+==================================== ============= ============= ============= =============
+Figure (sign-off, workload)          Run 25        Run 27        Run 27E       Run 27C
+==================================== ============= ============= ============= =============
+power_mw (goal 48.0)                 47.093        47.457        47.447        46.809
+clock_power_mw (goal 4.5)            4.276         4.393         4.400         3.933
+placed_cells (goal 74,000 / 74,200)  73,765        73,838        73,969        73,598
+Synthesized cells (sign-off count)   69,524        69,545        69,804        69,723
+Setup at SS                          +8.7 ps       +7.1 ps       +7.8 ps       +4.7 ps
+Hold at SS, TT and FF                +18.4, +13.0, -3.7, -10.5,  -3.0, -10.7,  +5.1, +15.8,
+                                     +6.1 ps       -13.8 ps      -13.5 ps      +5.4 ps
+Clock pin slew                       51.8 ps       54.6 ps       54.6 ps       53.9 ps
+Static IR drop                       1.49%         1.62%         1.62%         1.07%
+Mutants (all, control)               28/30, 17/20  28/30, 17/20  28/30, 17/20  28/30, 17/20
+Coverage (lines, branches)           100%, 100%    100%, 100%    100%, 100%    100%, 100%
+DRC, LVS                             pass          pass          pass          pass
+==================================== ============= ============= ============= =============
+
+Every bench run passed on the RTL, and every gate-level run on the
+synthesized and final netlists from three random starts and from all ones
+(22 of 22 items on the frozen database), with the port rule and the reset
+and scan phases in the ``reset`` and ``resets`` runs.
+
+The own checks of the frozen database passed on run 27's final views: the
+four-state reset simulation of the netlist, the scan shift through 8 chains
+and 111 lockup latches, the SLVT share (11.01%), the floorplan and scan
+check (53.07%), and the port clock report (216 port registers, -24.9 to
++2.3 ps at SS).
+
+.. image:: img/r19_frozen_route.png
+
+The own checks of the derivative passed on run 27C's final views: the
+four-state reset simulation of the netlist, the scan shift through 8 chains
+of 1,306 flip-flops and 115 lockup latches, the SLVT share (9.52%), the
+floorplan and scan check with its bad cases, and the port clock report
+(216 port registers, -24.2 to +6.4 ps at SS). Its hand-off set was built,
+with all six standalone SDCs and all three Liberty models within 5 ps and
+the bad SDC and the bad model failing.
+
+The good lockup latch case of the floorplan check failed on the
+derivative's final database at first, since the case put chain 1's latch
+on the site beside its launching flop, which lies within 2 um of
+``u_luma`` in this layout. The case now puts each latch on its flop's own
+site, which is clear of every keep-out, and passes (commit ``ebf09c6``).
+
+6 Not done
+==========
+
+Run 27 is not signed off, so no database of the repaired RTL is released.
+Release 1.4 (commit ``10f1bce``) stays the released set, with the stream
+ports of the RTL before the repair. Open are the hold miss of section 3 on
+the frozen and white level databases, the start of frame route and its
+sign-off, the own checks and hand-off sets of the white level database,
+the LEF pin order of the derivative against the start of frame database,
+and one ``make signoff`` from an empty ``build/``.
+
+The four-state reset check's bad case removed only the reset of the ready
+register, which the repaired RTL also clears from ``rst_n``, so the check
+passed it in CI. The case now removes both, and the check fails on
+``s_axis_tready`` as it must (commit ``fc5d24e``).

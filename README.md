@@ -9,78 +9,97 @@ restored luma leaves six pixels a beat on another. The block is hardened
 flat in ASAP7 at 1.06 GHz (943 ps), with an 8 x 5 INT8 multiply-accumulate
 array and 16 SRAM macros.
 
-Three databases are delivered: the frozen block (RTL of commit `b8aa56c`),
-the white level ECO on its routed database, and the start of frame change,
-made with metal and vias alone on the white level database, which is the
-one the ISP takes. A fourth, the derivative `dre_compact`, lays the start of
-frame function out again in the next SoC's 3:2 slot of 194.4 x 129.6 um.
+Release 1.4 delivers three databases: the frozen block, the white level ECO
+on its routed database, and the start of frame change, made with metal and
+vias alone on the white level database, which is the one the ISP takes. A
+fourth level, the derivative `dre_compact`, lays the start of frame function
+out again in the next SoC's 3:2 slot of 194.4 x 129.6 um.
+
+The RTL on the main branch closes both stream ports at the first edge that
+samples `rst_n` low and holds the RTL checks off after a scan shift (commit
+`a23b215`). Release 1.4 is built from the RTL before that repair (commit
+`b8aa56c`), whose stream ports stay open for three cycles into a reset. The
+four levels of the repaired RTL were laid out again as run 27, which is not
+signed off (see State).
 
 ![Routed DRE at the same scale: start of frame database, run 25M (release 1.4, left), and the derivative, run 26 (right)](doc/img/dre_layout.png)
 
 The picture is written by `make readme-picture` from the route pictures of
-`flow/metal_picture.tcl` and the derivative's final stage.
+`flow/metal_picture.tcl` and the derivative's final stage. Run 27's frozen
+layout is pictured in `runs/r19_reset_repair.rst`.
 
 ## Targets and results
 
-Each target of the specification is given below with the figures of release
-1.4's release run: run 25 (frozen database), 25E (white level) and 25M
-(start of frame), all of commit `10f1bce`, and of the derivative's run 26 in
-the working build of commit `c146e36`. Figures that rest on the SRAMs'
+Each target of the specification is given below with the figures of run 27
+of the repaired RTL: 27 (frozen database), 27E (white level) and 27C (the
+derivative), built from commit `1fa9e8a` with the flow of commit `eed7f76`
+and signed off with the testbench of commit `ecabe35`. The start of frame
+database of run 27 was not made (its route did not come clean). Release
+1.4's figures are in `doc/releases.rst`. Figures that rest on the SRAMs'
 typical-only views (timing through a macro, power, IR) are estimates.
 
-| Target | Limit | Frozen (run 25) | White level (25E) | Start of frame (25M) | Derivative (26) | Source |
-|---|---|---|---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +8.7 ps | +6.3 ps | +6.3 ps (flag path +7.2 ps by the flow) | +4.3 ps | sign-off |
-| Hold at SS, TT and FF | 0 ps | +18.4, +13.0 and +6.1 ps | +8.5, +9.0 and +5.9 ps | +8.5, +9.0 and +5.9 ps | +17.9, +12.4 and +5.2 ps | sign-off |
-| Clock pin slew | 60 ps | 51.8 ps | 51.8 ps | 51.8 ps | 54.8 ps | sign-off |
-| Port registers against the register mean | 47.15 ps | -29.9 to +19.1 ps at SS | -27.4 to +18.8 ps at SS | -27.4 to +18.8 ps at SS | **-49.6 to +22.0 ps at SS, 4 of 214 over** | own script |
-| Signal slew | 320 ps | 287.8 ps at SS | 287.3 ps at SS | 305.5 ps at SS (the flag's QN wire) | pass (sign-off) | sign-off |
-| Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | 34.53 | `test=workload` |
-| Size | about 50,000 cells, ceiling 100,000 | 69,524 synthesized, 73,765 placed | 69,653, 73,891 | 69,727, 73,891 | 69,727 synthesized, 73,424 placed | sign-off |
-| Starting utilization | 53% | 53.07% | unchanged | unchanged | 65.57% (set by the slot) | floorplan check |
-| Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
-| SLVT share | at most 32% | 8.38% | 8.47% | 8.47% | 10.44% | own script |
-| Routing layers | M1 to M7 signal, M8 and M9 power | 0 router violations | 0 | 0 | 0 | flow, sign-off |
-| Static IR drop | 2% a rail | 1.49% on VDD, 1.19% on VSS | same | 1.49% on VDD | 1.02% on VDD, 1.35% on VSS | sign-off |
-| Power on the workload | at most 48.0 mW (goal) | 47.09 mW | 47.08 mW | 47.08 mW | 46.87 mW | sign-off |
-| Clock power | at most 4.5 mW (goal) | 4.28 mW | 4.28 mW | 4.28 mW | 3.91 mW | sign-off |
-| DRC and LVS | clean | pass | pass | pass | pass | sign-off |
-| Testbench, coverage | every run, 90% | 11 of 11, 100% | 12 of 12, 100% | 12 of 12, 100% | 12 of 12, 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off |
-| Cells added, removed, resized, moved | own goals | -- | 168 added (at most 180) | 0 of each (at most 0) | -- | sign-off |
-| Nets rerouted | own goals | -- | 297 (at most 300) | 24 (at most 40) | -- | sign-off |
+| Target | Limit | Frozen (run 27) | White level (27E) | Derivative (27C) | Source |
+|---|---|---|---|---|---|
+| Clock, setup at SS with OCV | 943 ps | +7.1 ps | +7.8 ps | +4.7 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | **-3.7, -10.5 and -13.8 ps** (3 endpoints) | **-3.0, -10.7 and -13.5 ps** (3 endpoints) | +5.1, +15.8 and +5.4 ps | sign-off |
+| Clock pin slew | 60 ps | 54.6 ps | 54.6 ps | 53.9 ps | sign-off |
+| Port registers against the register mean | 47.15 ps | -24.9 to +2.3 ps at SS | not run | -24.2 to +6.4 ps at SS | own script |
+| Signal slew | 320 ps | pass | pass | **322.3 ps** (one net) | sign-off |
+| Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | `test=workload` |
+| Size | about 50,000 cells, ceiling 100,000 | 69,545 synthesized, 73,838 placed | 69,804, 73,969 | 69,723, 73,598 | sign-off |
+| Starting utilization | 53% | 53.07% (outline of release 1.4) | unchanged | 65.55% (set by the slot) | floorplan check |
+| Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
+| SLVT share | at most 32% | 11.01% | not run | 9.52% | own script |
+| Routing layers | M1 to M7 signal, M8 and M9 power | 0 router violations | 0 | 0 | flow, sign-off |
+| Static IR drop | 2% a rail | 1.62% | 1.62% | 1.07% | sign-off |
+| Power on the workload | at most 48.0 mW (goal) | 47.46 mW | 47.45 mW | 46.81 mW | sign-off |
+| Clock power | at most 4.5 mW (goal) | 4.39 mW | 4.40 mW | 3.93 mW | sign-off |
+| DRC and LVS | clean | pass | pass | pass | sign-off |
+| Testbench, coverage | every run, 90% | 11 of 11, 100% | 12 of 12, 100% | 12 of 12, 100% | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off |
+| Cells added, removed, resized, moved | own goals | -- | 173, 42, 2, 0 (at most 180 added) | -- | sign-off |
+| Nets rerouted | own goals | -- | 289 (at most 300) | -- | sign-off |
 
 ## State
 
-The state of each level is given in the following table. `signoff/pending`
-is empty.
+The state of each level is given in the following table. The rows of
+`signoff/pending` list every item that fails, with its figure.
 
-| Level | Configuration | Sign-off | Own checks | State |
-|---|---|---|---|---|
-| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | all pass | signed off, release 1.4 |
-| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | all pass | signed off, release 1.4 |
-| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | all pass | signed off, release 1.4 |
-| Derivative | `signoff/dre_compact.toml` | **SIGNOFF FAIL** (run 26): clocks (4 port registers up to 49.6 ps from the register mean against 47.15 ps) and record (no row yet in `runs/signoff.csv`) | four-state reset simulation, scan shift (8 chains, 115 lockup latches), SLVT share and floorplan check pass; port clock report 4 over | not signed off, open |
+| Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 27 (repaired RTL) |
+|---|---|---|---|
+| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF FAIL**: hold from `m_axis_tready` to three `u_stream_out/out_data` registers, -13.8 ps at FF; own checks pass |
+| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF FAIL**: the same hold miss (-13.5 ps at FF); the frozen check passes with the spares of this layout |
+| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | not made: one corner spacing violation on a touched net after the three route attempts |
+| Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF FAIL**: signal slew 322.3 ps on one window net against 320 ps; record row open; own checks and hand-off checks pass |
 
-All three databases were built and signed off by one `make signoff THREADS=8` from an empty `build/` in a fresh clone of commit `10f1bce` (run 25, `runs/r17_release_1_4.rst`). Its frozen and white level databases equal release 1.3's (run 23) byte for byte, and its start of frame database equals run 24M's (`runs/r16_metal_start_of_frame.rst`). The own checks (four-state reset simulation of the netlist, scan shift through the 8 chains and 102 lockup latches, SLVT share, port clock report, floorplan and scan check) and the hand-off checks (six standalone SDCs and three Liberty models within 5 ps, the bad SDC and bad model failing, and for the start of frame database its LEF pins equal to the white level database's, with a moved pin failing) passed on all three databases in that run.
-
-The derivative (run 26, `runs/r18_compact_derivative.rst`) was built at seven threads in the working build from the commits of this work and signed off whole. Sign-off passed 27 checks and failed two: four port registers on the east edge take the clock up to 49.6 ps before the register mean at SS against the 47.15 ps limit, and `runs/signoff.csv` has no row for the level yet, which is recorded at the release run. Both are open. Its own checks and hand-off checks passed in that run (six SDCs at 0.0 ps from sign-off, three models within 5 ps, bad cases failing, LEF pin order equal to the start of frame LEF's). With the per-level scripts, the frozen, white level and start of frame databases were rebuilt in a fresh clone (`make metal`, eight threads) and equal release 1.4's byte for byte.
-
-The checks of runs 25, 25E and 25M are given in the following table.
-
-| Class | Checks | Frozen | White level | Start of frame |
-|---|---|---|---|---|
-| Function | lock, design, bench, coverage, mutants, gatesim, goals | pass | pass | pass |
-| Logic | size, structure, crossings, equiv, rtl, frozen | pass (frozen N/A) | pass | pass |
-| Layout | placement, macros, grid, routing, power, ir | pass | pass | pass |
-| Decks | drc, lvs | pass | pass | pass |
-| Timing | corners, parasitics, sdc, constrained, exceptions, slack, clocks, electrical | pass | pass | pass |
-| Project | record | pass | pass | pass |
-| Not applicable | antenna, rebuilt, levels, faults | the kit has no antenna rules, nothing is rebuilt | same | same |
+Release 1.4's three databases were built and signed off by one `make
+signoff THREADS=8` from an empty `build/` in a fresh clone of commit
+`10f1bce` (run 25, `runs/r17_release_1_4.rst`), with the own checks and the
+hand-off checks passing on all three. Run 27 (`runs/r19_reset_repair.rst`)
+was built from an empty `build/` in a fresh clone, the released chain at
+eight threads beside the derivative at seven, and each level was signed
+off as its database came out. Its frozen databases from synthesis to the
+power recovery stage equal those of a second clean build of commit
+`eed7f76` byte for byte. The hold miss sits in the clock of the output
+data registers, which lies late against the mean at FF while the same
+paths have about 7 ps of setup at SS, so the routed repair cannot close it
+on the data path (record R19, section 3).
 
 ## Releases
 
-Release 1.4 is commit `10f1bce`, built and signed off by run 25 (25, 25E, 25M): one `make signoff THREADS=8` in a fresh clone with `build/` absent and an empty HOME, which exited 0 after 4 h 24 min. The commits after it on the main branch change only documents and run records. Release 1.3 is commit `6d018c1` (run 23). Release 2.0, the four levels from one `make signoff`, has not been made. The history of releases 1.0 to 1.4 is in `doc/releases.rst`.
+Release 1.4 is commit `10f1bce`, built and signed off by run 25 (25, 25E,
+25M): one `make signoff THREADS=8` in a fresh clone with `build/` absent
+and an empty HOME, which exited 0 after 4 h 24 min. After it, the flow took
+per-level outline settings (`flow/levels/`), the derivative's flow
+(`flow/compact.mk`), hand-off SDCs that name their source database by its
+path in the repository, the routed repair retry after DRT-1231, the
+floorplan check's fraction and per-level outline, and the LEF pin order
+check, with the Makefile, CI and the sign-off configurations to match. The
+released chain was rebuilt with those scripts and equals release 1.4 byte
+for byte at every stage (`runs/r18_compact_derivative.rst`, section 7).
+The RTL repair of commit `a23b215` then changed every database, and no
+database of it is released yet. Release 1.3 is commit `6d018c1` (run 23).
+The history of releases 1.0 to 1.4 is in `doc/releases.rst`.
 
 ## Use
 
