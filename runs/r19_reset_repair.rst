@@ -180,7 +180,19 @@ The own checks of the frozen database passed on run 27's final views: the
 four-state reset simulation of the netlist, the scan shift through 8 chains
 and 111 lockup latches, the SLVT share (11.01%), the floorplan and scan
 check (53.07%), and the port clock report (216 port registers, -24.9 to
-+2.3 ps at SS).
++2.3 ps at SS). Its hand-off set was built, with all six standalone SDCs
+and all three Liberty models within 5 ps and the bad SDC and the bad model
+failing. The own checks passed on run 27E's final views too (SLVT 11.09%,
+port registers -25.4 to +3.1 ps at SS).
+
+The clock tree stage hangs every port register whose clock lies more than
+20 ps from the register mean at either corner on a free tree net nearer to
+it (``flow/cts.tcl``), and the port clock report puts every port register
+within -13.4 to +5.9 ps of the mean at FF. In sign-off's hold path, with
+OCV, the ``out_data`` clock pins still arrive 37.5 ps after the input
+reference at FF, which leaves the short paths from ``m_axis_tready`` no
+room. A target for the registers that ``m_axis_tready`` reaches, set early
+of the mean at CTS and held through the routed repair, is the next attempt.
 
 .. image:: img/r19_frozen_route.png
 
@@ -205,7 +217,7 @@ Run 27 is not signed off, so no database of the repaired RTL is released.
 Release 1.4 (commit ``10f1bce``) stays the released set, with the stream
 ports of the RTL before the repair. Open are the hold miss of section 3 on
 the frozen and white level databases, the start of frame route and its
-sign-off, the own checks and hand-off sets of the white level database,
+sign-off, the hand-off set of the white level database,
 the LEF pin order of the derivative against the start of frame database,
 and one ``make signoff`` from an empty ``build/``.
 

@@ -43,13 +43,13 @@ typical-only views (timing through a macro, power, IR) are estimates.
 | Clock, setup at SS with OCV | 943 ps | +7.1 ps | +7.8 ps | +4.7 ps | sign-off |
 | Hold at SS, TT and FF | 0 ps | **-3.7, -10.5 and -13.8 ps** (3 endpoints) | **-3.0, -10.7 and -13.5 ps** (3 endpoints) | +5.1, +15.8 and +5.4 ps | sign-off |
 | Clock pin slew | 60 ps | 54.6 ps | 54.6 ps | 53.9 ps | sign-off |
-| Port registers against the register mean | 47.15 ps | -24.9 to +2.3 ps at SS | not run | -24.2 to +6.4 ps at SS | own script |
+| Port registers against the register mean | 47.15 ps | -24.9 to +2.3 ps at SS | -25.4 to +3.1 ps at SS | -24.2 to +6.4 ps at SS | own script |
 | Signal slew | 320 ps | pass | pass | **322.3 ps** (one net) | sign-off |
 | Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | `test=workload` |
 | Size | about 50,000 cells, ceiling 100,000 | 69,545 synthesized, 73,838 placed | 69,804, 73,969 | 69,723, 73,598 | sign-off |
 | Starting utilization | 53% | 53.07% (outline of release 1.4) | unchanged | 65.55% (set by the slot) | floorplan check |
 | Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
-| SLVT share | at most 32% | 11.01% | not run | 9.52% | own script |
+| SLVT share | at most 32% | 11.01% | 11.09% | 9.52% | own script |
 | Routing layers | M1 to M7 signal, M8 and M9 power | 0 router violations | 0 | 0 | flow, sign-off |
 | Static IR drop | 2% a rail | 1.62% | 1.62% | 1.07% | sign-off |
 | Power on the workload | at most 48.0 mW (goal) | 47.46 mW | 47.45 mW | 46.81 mW | sign-off |
@@ -67,8 +67,8 @@ The state of each level is given in the following table. The rows of
 
 | Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 27 (repaired RTL) |
 |---|---|---|---|
-| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF FAIL**: hold from `m_axis_tready` to three `u_stream_out/out_data` registers, -13.8 ps at FF; own checks pass |
-| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF FAIL**: the same hold miss (-13.5 ps at FF); the frozen check passes with the spares of this layout |
+| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF FAIL**: hold from `m_axis_tready` to three `u_stream_out/out_data` registers, -13.8 ps at FF; own checks and hand-off checks pass |
+| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF FAIL**: the same hold miss (-13.5 ps at FF); the frozen check passes with the spares of this layout; own checks pass |
 | Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | not made: one corner spacing violation on a touched net after the three route attempts |
 | Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF FAIL**: signal slew 322.3 ps on one window net against 320 ps; record row open; own checks and hand-off checks pass |
 
