@@ -89,14 +89,34 @@ three cells (37.7 ps at FF). The miss is already in the clock tree stage
     repaired                 ss  setup      7.3  hold     -5.0
     repaired                 ff  setup    129.2  hold    -14.2
 
-The same paths have only 7.3 ps of setup at SS within the 302 ps that the
-east budget leaves, and a hold buffer of about 15 ps at FF costs about
-25 ps at SS. The fix belongs in the clock of the ``out_data`` group, which
-must come within about 15 ps of the mean at FF (an earlier tap for
-``u_out_gate``, or one gated tree level fewer), not on the data path. The
-port register check of the frozen database passes (106.3 ps port skew in
-sign-off). That change has not been made, so run 27 is not signed off. The
-white level ECO database carries the same miss (section 5).
+The hold repair put its buffer on the port's net, which every
+``out_data`` register shares, so it cannot pass the 5 ps setup margin: the
+paths from ``m_axis_tready`` keep only 6.9 ps of setup at SS within the
+302 ps that the east budget leaves. A trial on a copy of ``5_5_vt.odb`` with
+setup violations allowed fixed hold with one buffer there and left setup
+at -54.8 ps. Each ``out_data`` register takes its D from an AOI21 whose two
+inputs come from ``m_axis_tready`` by two branches. The slow branch (an
+OR2x4, a BUFx6f over 35 loads and an OA211) sets setup, and the fast one (a
+NOR2x2 straight into the AOI21, 37.7 ps at FF) sets hold. The worst
+registers on the flow's own timing of ``5_5_vt.odb`` are given in the
+following table.
+
+================== ================ ==============
+Register           Setup at SS      Hold at FF
+================== ================ ==============
+``out_data[47]``   +32.7 ps         -13.9 ps
+``out_data[49]``   +31.8 ps         -13.4 ps
+``out_data[34]``   +8.1 ps          -6.5 ps
+``out_data[38]``   +11.4 ps         +8.0 ps
+================== ================ ==============
+
+A delay cell on the fast branch alone, at the AOI21 input, raises the hold
+path without lengthening the setup path, so it should close all three,
+which has not been tried. A shift of the whole gated clock cannot, since
+the registers that set setup share it.
+The stage that makes that edit has not been written, so run 27 is not
+signed off. The white level ECO database carries the same miss
+(section 5).
 
 4 Start of frame route
 ======================

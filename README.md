@@ -81,9 +81,10 @@ eight threads beside the derivative at seven, and each level was signed
 off as its database came out. Its frozen databases from synthesis to the
 power recovery stage equal those of a second clean build of commit
 `eed7f76` byte for byte. The hold miss sits in the clock of the output
-data registers, which lies late against the mean at FF while the same
-paths have about 7 ps of setup at SS, so the routed repair cannot close it
-on the data path (record R19, section 3).
+data registers: each takes a fast and a slow branch from `m_axis_tready`,
+and the routed repair buffers the port's net, which the slow branch's 7 ps
+of setup at SS cannot afford. A delay on the fast branch alone is the next
+step (record R19, section 3).
 
 ## Releases
 
