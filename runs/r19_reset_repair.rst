@@ -94,10 +94,11 @@ The hold repair put its buffer on the port's net, which every
 paths from ``m_axis_tready`` keep only 6.9 ps of setup at SS within the
 302 ps that the east budget leaves. A trial on a copy of ``5_5_vt.odb`` with
 setup violations allowed fixed hold with one buffer there and left setup
-at -54.8 ps. Each ``out_data`` register takes its D from an AOI21 whose two
-inputs come from ``m_axis_tready`` by two branches. The slow branch (an
-OR2x4, a BUFx6f over 35 loads and an OA211) sets setup, and the fast one (a
-NOR2x2 straight into the AOI21, 37.7 ps at FF) sets hold. The worst
+at -54.8 ps. Each of the three registers takes its D from an AOI21 whose
+two inputs come from ``m_axis_tready`` by two branches. The slow branch (an
+OR2x4, a BUFx6f over 35 loads and an OA211) sets setup, and the fast one
+(``u_stream_out/_418_``, a NOR2x2 over eight AOI21 inputs, 37.7 ps from the
+port at FF) sets hold. The worst
 registers on the flow's own timing of ``5_5_vt.odb`` are given in the
 following table.
 
