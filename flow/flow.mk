@@ -153,7 +153,7 @@ FLOORPLAN_FAULTS = utilization macros keepouts pins scan chains
 # Lockup latches go into the placed chains in memory. The correct ones must
 # pass whole, and each faulty latch must be reported for its own fault.
 LOCKUP_FAULTS = scan_lockup_1_0:capturing scan_lockup_2_0:open.while scan_lockup_3_0:reaches.no \
-                scan_lockup_4_0:no.chain scan_lockup_5_0:um.from scan_lockup_6_0:also.drives \
+                scan_lockup_4_0:D.on scan_lockup_5_0:um.from scan_lockup_6_0:also.drives \
                 scan_lockup_0_7:named scan_lockup_0_9:follows.scan_in scan_lockup_5_9:reaches.scan_out \
                 scan_lockup_7_0:not.on.the.QN
 LOCKUP_GOOD   = scan_lockup_[0-7]_1|scan_lockup_0_2
