@@ -42,7 +42,8 @@ ECO_ROUND = $(DRE_ROOT)/flow/eco_round.tcl $(DRE_ROOT)/flow/levels/$(DRE_LEVEL).
 $(eval $(call backend_stage,extract,detail_route,5_2_route.spef,5_2_route.odb))
 $(eval $(call backend_stage,eco_repair,extract,5_3_eco.odb,5_2_route.spef,$(ECO_ROUND)))
 $(eval $(call backend_stage,eco_repair_2,eco_repair,5_4_eco.odb,5_3_eco.odb,$(ECO_ROUND) $(DRE_ROOT)/flow/eco_repair.tcl))
-$(eval $(call backend_stage,vt_recover,eco_repair_2,5_5_vt.odb,5_4_eco.odb))
+$(eval $(call backend_stage,hold_branch,eco_repair_2,5_4_hold.odb,5_4_eco.odb,$(ECO_ROUND)))
+$(eval $(call backend_stage,vt_recover,hold_branch,5_5_vt.odb,5_4_hold.odb))
 $(eval $(call backend_stage,final,vt_recover,final/dre.odb,5_5_vt.odb))
 
 cts: $(DRE_BUILD)/4_1_cts.odb

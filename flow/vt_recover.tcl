@@ -18,7 +18,7 @@
 
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
 
-set input  5_4_eco.odb
+set input  5_4_hold.odb
 set output 5_5_vt.odb
 if {[info exists ::env(DRE_VT_INPUT)]} {
     set input $::env(DRE_VT_INPUT)
