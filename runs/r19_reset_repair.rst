@@ -65,9 +65,13 @@ second attempt routed net ``net7500`` whole::
     [WARNING FLW-0045] route attempt 1 stopped at u_window/window\[541\]$_DFF_P_/SE, net net7500 routed again whole
 
 A clean build of the released chain at eight threads, from commit
-``eed7f76`` with ``build/`` absent, ran beside the run. Its synthesis and
-every frozen stage database from ``1_synth.odb`` to ``5_5_vt.odb`` equal run
-27's byte for byte, so the hand-written stamps changed nothing.
+``eed7f76`` with ``build/`` absent, ran beside the run. Its synthesis,
+every frozen stage database from ``1_synth.odb`` to ``5_5_vt.odb``, the
+final frozen database, netlist and DEF, and the white level ECO's
+``6_0_edit.odb``, ``6_1_route.odb``, ``6_2_repair.odb`` and final database,
+netlist and DEF equal run 27's byte for byte, so the hand-written stamps
+changed nothing. Its start of frame stage stopped at the first route
+attempt, as run 27's did before the route script changed.
 
 3 Hold at the output skid buffer
 ================================

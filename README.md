@@ -78,9 +78,8 @@ signoff THREADS=8` from an empty `build/` in a fresh clone of commit
 hand-off checks passing on all three. Run 27 (`runs/r19_reset_repair.rst`)
 was built from an empty `build/` in a fresh clone, the released chain at
 eight threads beside the derivative at seven, and each level was signed
-off as its database came out. Its frozen databases from synthesis to the
-power recovery stage equal those of a second clean build of commit
-`eed7f76` byte for byte. The hold miss sits in the clock of the output
+off as its database came out. Its frozen and white level databases equal
+those of a second clean build of commit `eed7f76` byte for byte. The hold miss sits in the clock of the output
 data registers: each takes a fast and a slow branch from `m_axis_tready`,
 and the routed repair buffers the port's net, which the slow branch's 7 ps
 of setup at SS cannot afford. A delay on the fast branch alone is the next
