@@ -55,7 +55,9 @@ fails only the port register clock offset and the missing record row
 again from the RTL with the stream ports closed in reset, from a fresh
 clone with an empty ``build/``: the frozen and white level databases fail
 only hold on three output data registers, the start of frame route did not
-come clean in three attempts, and the derivative fails one signal slew
+come clean in three attempts, and the derivative fails one signal slew.
+Run 28 is run 27's frozen build continued through the hold branch stage,
+whose sign-off fails only the stale pending row of its slack check
 (record r19). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
@@ -106,4 +108,5 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 27E   patch     GDS          +7.8 ps    0          -13.5 ps 0        0     10,811 um2  r19
 27M   patch     Metal route  --         --         --       --       --    --          r19
 27C   patch     GDS          +4.7 ps    0          +5.4 ps  0        0     10,778 um2  r19
+28    a23b215   GDS          +7.1 ps    0          +5.6 ps  0        0     10,799 um2  r19
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

@@ -235,13 +235,62 @@ on the site beside its launching flop, which lies within 2 um of
 ``u_luma`` in this layout. The case now puts each latch on its flop's own
 site, which is clear of every keep-out, and passes (commit ``ebf09c6``).
 
-6 Not done
+6 Hold on the fast branch (run 28)
+==================================
+
+A stage after the routed repair rounds (``flow/hold_branch.tcl``,
+``5_4_hold.odb``, commit ``9300641``) gives each endpoint still short of
+5 ps of hold a chain of BUFx2 cells in front of the input pin of its hold
+path nearest the endpoint that keeps 20 ps of setup at SS. Run 28 is run
+27's frozen build continued from ``5_4_eco.odb`` through that stage, the
+power recovery, the final database and the GDS::
+
+    [INFO FLW-0162] u_stream_out/out_data[47]$_DFFE_PP_/D 20.2 ps short: 3 cells before u_stream_out/_463_/A2
+    [INFO FLW-0162] u_stream_out/out_data[49]$_DFFE_PP_/D 19.7 ps short: 3 cells before u_stream_out/_454_/A2
+    [INFO FLW-0162] u_stream_out/out_data[34]$_DFFE_PP_/D 11.3 ps short: 2 cells before u_stream_out/_506_/A2
+    [INFO FLW-0040] 9 nets to route again
+    5_4_hold                 ss  setup      6.8  hold     15.0
+    5_4_hold                 ff  setup    129.4  hold      5.7
+
+The kit's HB4xp67 was tried first on a copy of the database and gave
+about 15 ps at FF for 85 ps at SS, which broke setup by 48.2 ps. The stage
+placed on ``5_5_vt.odb`` stopped in the router with DRT-0206 on nets that
+the power recovery had swapped, so it runs before that stage. The whole
+sign-off run of run 28 (``--record``, ten threads) gave::
+
+    SIGNOFF FAIL dre (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+        fail pending/*: nothing fails under the pending row dre:slack: remove the row
+
+The slack check failed only on its pending row. With the row removed,
+``signoff run signoff/dre.toml --only slack`` passes. The figures are given
+in the following table.
+
+==================================== ============= =============
+Figure (sign-off, workload)          Run 27        Run 28
+==================================== ============= =============
+Setup at SS                          +7.1 ps       +7.1 ps
+Hold at SS, TT and FF                -3.7, -10.5,  +14.9, +11.6,
+                                     -13.8 ps      +5.6 ps
+power_mw (goal 48.0)                 47.457        47.457
+clock_power_mw (goal 4.5)            4.393         4.393
+placed_cells (goal 74,000)           73,838        73,846
+Static IR drop                       1.62%         1.62%
+DRC, LVS                             pass          pass
+==================================== ============= =============
+
+The own checks and the hand-off set were not run on run 28's views, and
+the white level and start of frame levels were not built again on its
+frozen database. The derivative's build predates the stage, which finds
+no hold miss there.
+
+7 Not done
 ==========
 
-Run 27 is not signed off, so no database of the repaired RTL is released.
-Release 1.4 (commit ``10f1bce``) stays the released set, with the stream
-ports of the RTL before the repair. Open are the hold miss of section 3 on
-the frozen and white level databases, the start of frame route and its
+No database of the repaired RTL is released. Release 1.4 (commit
+``10f1bce``) stays the released set, with the stream ports of the RTL
+before the repair. Open are the white level ECO on run 28's frozen
+database and its sign-off, the own checks and hand-off set of run 28, the
+start of frame route and its
 sign-off, the hand-off set of the white level database,
 the LEF pin order of the derivative against the start of frame database,
 and one ``make signoff`` from an empty ``build/``.

@@ -1,17 +1,17 @@
 name,figure,value
 dre,bench_cycles_per_pixel,34.533
-dre,cell_area_um2,10798.4
+dre,cell_area_um2,10799
 dre,core_area_um2,30051.7
 dre,die_area_um2,31120.1
 dre,excepted_endpoints,0
 dre,exceptions,1
-dre,hold_slack_ns,-0.013754
+dre,hold_slack_ns,0.00556
 dre,period_ns,0.943
 dre,power_mw,47.4567
-dre,setup_slack_ns,0.007097
+dre,setup_slack_ns,0.00709
 dre,synth_cells,69545
 dre,timed_endpoints,55510
-dre,wire_length_um,445106
+dre,wire_length_um,445109
 dre_eco,bench_cycles_per_pixel,34.533
 dre_eco,cell_area_um2,10811.1
 dre_eco,core_area_um2,30051.7

@@ -19,8 +19,9 @@ The RTL on the main branch closes both stream ports at the first edge that
 samples `rst_n` low and holds the RTL checks off after a scan shift (commit
 `a23b215`). Release 1.4 is built from the RTL before that repair (commit
 `b8aa56c`), whose stream ports stay open for three cycles into a reset. The
-four levels of the repaired RTL were laid out again as run 27, which is not
-signed off (see State).
+four levels of the repaired RTL were laid out again as run 27, and the
+frozen level once more with the hold stage as run 28. None of them is
+released (see State).
 
 ![Routed DRE at the same scale: start of frame database, run 25M (release 1.4, left), and the derivative, run 26 (right)](doc/img/dre_layout.png)
 
@@ -67,7 +68,7 @@ The state of each level is given in the following table. The rows of
 
 | Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 27 (repaired RTL) |
 |---|---|---|---|
-| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF FAIL**: hold from `m_axis_tready` to three `u_stream_out/out_data` registers, -13.8 ps at FF; own checks and hand-off checks pass |
+| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | Run 27 **SIGNOFF FAIL**: hold from `m_axis_tready` to three `u_stream_out/out_data` registers, -13.8 ps at FF; own checks and hand-off checks pass. Run 28 (with the hold branch stage): **SIGNOFF FAIL** only on the stale pending row of its slack check, whose `--only slack` run passes once the row is removed; hold +5.6 ps at FF; own checks and hand-off not run |
 | White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF FAIL**: the same hold miss (-13.5 ps at FF); the frozen check passes with the spares of this layout; own checks pass |
 | Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | not made: one corner spacing violation on a touched net after the three route attempts |
 | Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF FAIL**: signal slew 322.3 ps on one window net against 320 ps; record row open; own checks and hand-off checks pass |
@@ -82,8 +83,10 @@ off as its database came out. Its frozen and white level databases equal
 those of a second clean build of commit `eed7f76` byte for byte. The hold miss sits in the clock of the output
 data registers: each takes a fast and a slow branch from `m_axis_tready`,
 and the routed repair buffers the port's net, which the slow branch's 7 ps
-of setup at SS cannot afford. A delay on the fast branch alone is the next
-step (record R19, section 3).
+of setup at SS cannot afford. The hold branch stage (`flow/hold_branch.tcl`)
+delays the fast branch alone, and run 28 meets hold with it (record R19,
+sections 3 and 6). The white level and start of frame levels are still to
+be built on run 28's frozen database.
 
 ## Releases
 
