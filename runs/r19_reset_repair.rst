@@ -254,8 +254,9 @@ power recovery, the final database and the GDS::
 
 The kit's HB4xp67 was tried first on a copy of the database and gave
 about 15 ps at FF for 85 ps at SS, which broke setup by 48.2 ps. The stage
-placed on ``5_5_vt.odb`` stopped in the router with DRT-0206 on nets that
-the power recovery had swapped, so it runs before that stage. The whole
+placed on ``5_5_vt.odb`` stopped in the router with DRT-0206
+(checkConnectivity) on many nets that it had not touched, and ran clean on
+``5_4_eco.odb``, so it runs before the power recovery. The whole
 sign-off run of run 28 (``--record``, ten threads) gave::
 
     SIGNOFF FAIL dre (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
