@@ -114,9 +114,8 @@ placement, runs `signoff run --early` on both placed databases, and holds
 both to the floorplan and scan targets with the project's own checks and
 their bad cases. CI gives the mutants four threads, the frozen placement
 six and the derivative's five (`make ci THREADS=6 COMPACT_THREADS=5`).
-`.ci/run` on a clean clone of commit `c146e36` with an empty HOME passed in
-17 min 0 s, with a sign-off run beside it, and on a clean clone of commit
-`88df91c` in 16 min 30 s.
+`.ci/run` on a clean clone of commit `0bb522c` with an empty HOME passed in
+17 min 5 s, with a sign-off run beside it.
 
 | Target | Result |
 |---|---|
