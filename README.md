@@ -64,7 +64,8 @@ typical-only views (timing through a macro, power, IR) are estimates.
 ## State
 
 The state of each level is given in the following table. The rows of
-`signoff/pending` list every item that fails, with its figure.
+`signoff/pending` list every item that fails on a built database, with its
+figure. Run 27's start of frame database was not made, so it has none.
 
 | Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 27 (repaired RTL) |
 |---|---|---|---|
@@ -80,8 +81,8 @@ hand-off checks passing on all three. Run 27 (`runs/r19_reset_repair.rst`)
 was built from an empty `build/` in a fresh clone, the released chain at
 eight threads beside the derivative at seven, and each level was signed
 off as its database came out. Its frozen and white level databases equal
-those of a second clean build of commit `eed7f76` byte for byte. The hold miss sits in the clock of the output
-data registers: each takes a fast and a slow branch from `m_axis_tready`,
+those of a second clean build of commit `eed7f76` byte for byte. The hold miss sits at the output data registers:
+each takes a fast and a slow branch from `m_axis_tready`,
 and the routed repair buffers the port's net, which the slow branch's 7 ps
 of setup at SS cannot afford. The hold branch stage (`flow/hold_branch.tcl`)
 delays the fast branch alone, and run 28 meets hold with it (record R19,
