@@ -6,15 +6,16 @@
 # 7_0_edit.odb, a later one from the database of the attempt before. A clean
 # attempt writes 7_1_route.odb and metal.spef; one with violations writes
 # 7_1_attemptN.odb for the next. Every net that kept its wire is held, and
-# only the touched nets are routed. Unlike the white level route, no held net
-# is ever released and there is no fallback to a full route: violations left
-# after the last attempt stop the stage.
+# only the touched nets are routed. From the second attempt on, a held signal
+# net that a violation pairs with a touched net is released and routed with
+# them in the next attempt (at most ten such nets). There is no fallback to a
+# full route: violations left after the last attempt stop the stage.
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
 source $root/flow/eco_round.tcl
 
 set started [clock seconds]
 set attempt  $::env(DRE_METAL_ATTEMPT)
-set attempts 3
+set attempts 4
 open_stage [expr {$attempt == 1 ? "7_0_edit.odb" : "7_1_attempt[expr {$attempt - 1}].odb"}] 1 0
 set reports $build/reports
 file mkdir $reports
@@ -38,12 +39,22 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Held nets released by the attempts before, which count as touched from now
+set released_file $reports/metal_released.txt
+set released {}
+if {$attempt > 1 && [file exists $released_file]} {
+    set handle [open $released_file]
+    set released [split [string trim [read $handle]] \n]
+    close $handle
+}
+lappend touched {*}$released
+
 set wireless [lsort [unrouted_nets]]
 if {($attempt == 1 && $wireless ne [lsort $touched]) || ![llength $wireless] ||
     [llength [lmap name $wireless {expr {$name in $touched ? [continue] : $name}}]]} {
     utl::error FLW 140 "nets without wires ([llength $wireless]) are not the touched nets ([llength $touched])"
 }
-utl::info FLW 141 "attempt $attempt: [llength $wireless] touched nets to route"
+utl::info FLW 141 "attempt $attempt: [llength $wireless] touched nets to route, [llength $released] of them released"
 
 # ==============================================================================
 # Route
@@ -73,7 +84,8 @@ set area [list \
     [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 3}]] + 5 * $dbu}]]
 
 # Violations of a check report that name a touched net: layer, marker box
-# in database units and the touched nets named
+# in database units, the touched nets named and the other signal nets named
+# (clock nets left out)
 proc touched_violations {report} {
     global touched dbu
     set handle [open $report]
@@ -83,14 +95,18 @@ proc touched_violations {report} {
     foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
         {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
         set names {}
+        set others {}
         foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
             set net [find_named Net $name]
-            if {$net ne "NULL" && [$net getName] in $touched} {
+            if {$net eq "NULL"} continue
+            if {[$net getName] in $touched} {
                 lappend names [$net getName]
+            } elseif {[signal_net $net] && [$net getSigType] ne "CLOCK"} {
+                lappend others [$net getName]
             }
         }
         if {[llength $names]} {
-            lappend found [list $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] $names]
+            lappend found [list $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] $names $others]
         }
     }
     if {[regexp -all {violation type:} $text] != [llength [regexp -all -inline {bbox = } $text]]} {
@@ -150,10 +166,23 @@ if {[llength $violations]} {
     }
     set reroute {}
     foreach violation $violations {
-        lassign $violation layer box names
+        lassign $violation layer box names others
         lassign $box x0 y0 x1 y1
         lappend kept [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         lappend reroute {*}$names
+        # A blockage alone did not free the touched net's way in the first
+        # attempt, so its held partner moves too
+        if {$attempt > 1} {
+            foreach name $others {
+                if {$name ni $released} {
+                    lappend released $name
+                }
+                lappend reroute $name
+            }
+        }
+    }
+    if {[llength $released] > 10} {
+        utl::error FLW 153 "attempt $attempt: more than ten held nets to release: $released"
     }
     set reroute [lsort -unique $reroute]
     foreach name $reroute {
@@ -161,6 +190,9 @@ if {[llength $violations]} {
     }
     set handle [open $blockage_file w]
     puts $handle [join $kept \n]
+    close $handle
+    set handle [open $released_file w]
+    puts $handle [join $released \n]
     close $handle
     write_db $build/7_1_attempt$attempt.odb
     utl::info FLW 149 "attempt $attempt: [llength $kept] blockages for the next attempt; routed again: $reroute"
