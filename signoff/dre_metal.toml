@@ -132,8 +132,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# About 23 touched nets, and room for neighbours that the router moves
-# without releasing a held net
+# About 23 touched nets, and room for the held nets that the route releases
+# from its second attempt on (at most ten)
 [[goal]]
 figure = "nets_rerouted"
 max    = 40
