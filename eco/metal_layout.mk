@@ -85,7 +85,7 @@ $(DRE_STAMPS)/metal_route.hash: $(DRE_STAMPS)/metal_edit.hash FORCE
 # One session an attempt, until one routes clean (metal_route.tcl says why)
 $(DRE_BUILD)/7_1_route.odb: $(DRE_STAMPS)/metal_route.hash | $(DRE_BUILD)/7_0_edit.odb
 	rm -f $@ $(DRE_BUILD)/7_1_attempt*.odb $(DRE_BUILD)/reports/metal_blockages.txt $(DRE_BUILD)/reports/metal_released.txt
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2 3 4 5; do \
 	    DRE_METAL_ATTEMPT=$$attempt QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	        $(METAL_ROOT)/flow/metal_route.tcl > $(DRE_LOGS)/metal_route_$$attempt.log 2>&1 \
 	        || { tail -20 $(DRE_LOGS)/metal_route_$$attempt.log; exit 1; }; \

@@ -6,16 +6,17 @@
 # 7_0_edit.odb, a later one from the database of the attempt before. A clean
 # attempt writes 7_1_route.odb and metal.spef; one with violations writes
 # 7_1_attemptN.odb for the next. Every net that kept its wire is held, and
-# only the touched nets are routed. From the second attempt on, a held signal
-# net that a violation pairs with a touched net is released and routed with
-# them in the next attempt (at most ten such nets). There is no fallback to a
-# full route: violations left after the last attempt stop the stage.
+# only the touched nets are routed. A held signal net that shorts a touched
+# net, or that a later attempt's violation pairs with one, is released and
+# routed with them in the next attempt (at most twelve such nets). There is
+# no fallback to a full route: violations left after the last attempt stop
+# the stage.
 source $::env(DRE_ROOT)/flow/backend_setup.tcl
 source $root/flow/eco_round.tcl
 
 set started [clock seconds]
 set attempt  $::env(DRE_METAL_ATTEMPT)
-set attempts 4
+set attempts 5
 open_stage [expr {$attempt == 1 ? "7_0_edit.odb" : "7_1_attempt[expr {$attempt - 1}].odb"}] 1 0
 set reports $build/reports
 file mkdir $reports
@@ -62,10 +63,11 @@ utl::info FLW 141 "attempt $attempt: [llength $wireless] touched nets to route, 
 
 # The router takes held wires as special wiring, against which it does not
 # judge corner spacing. Each attempt therefore ends with the router's own
-# check over the touched nets' area once the held wires are back. Each
-# violation that names a touched net gets a blockage on its layer, the
-# marker and 0.05 um around it, for every later attempt, and the touched
-# nets that it names lose their wires. The router reads blockages only when
+# check over the touched nets' area once the held wires are back. The
+# touched nets that a violation names lose their wires, and the violation
+# gets either a blockage on its layer, the marker and 0.05 um around it, for
+# every later attempt, or the release of its held partner (see below). The
+# router reads blockages only when
 # a session loads the database, hence one attempt a session. The blockages
 # are in place while the router works and removed before every check.
 set dbu    [$block getDbUnitsPerMicron]
@@ -83,17 +85,17 @@ set area [list \
     [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 2}]] + 5 * $dbu}] \
     [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 3}]] + 5 * $dbu}]]
 
-# Violations of a check report that name a touched net: layer, marker box
-# in database units, the touched nets named and the other signal nets named
-# (clock nets left out)
+# Violations of a check report that name a touched net: type, layer, marker
+# box in database units, the touched nets named and the other signal nets
+# named (clock nets left out)
 proc touched_violations {report} {
     global touched dbu
     set handle [open $report]
     set text [read $handle]
     close $handle
     set found {}
-    foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
-        {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
         set names {}
         set others {}
         foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -106,7 +108,7 @@ proc touched_violations {report} {
             }
         }
         if {[llength $names]} {
-            lappend found [list $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] $names $others]
+            lappend found [list $type $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] $names $others]
         }
     }
     if {[regexp -all {violation type:} $text] != [llength [regexp -all -inline {bbox = } $text]]} {
@@ -166,23 +168,27 @@ if {[llength $violations]} {
     }
     set reroute {}
     foreach violation $violations {
-        lassign $violation layer box names others
+        lassign $violation type layer box names others
         lassign $box x0 y0 x1 y1
-        lappend kept [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         lappend reroute {*}$names
-        # A blockage alone did not free the touched net's way in the first
-        # attempt, so its held partner moves too
-        if {$attempt > 1} {
+        # A held wire across a touched pin's only way in shorts it wherever
+        # the blockage is, and a spacing that a blockage did not cure in the
+        # first attempt is not cured by another: the held partner moves then.
+        # Otherwise, or with no held signal net named, the touched net goes
+        # round a blockage.
+        if {[llength $others] && ([string match -nocase *short* $type] || $attempt > 1)} {
             foreach name $others {
                 if {$name ni $released} {
                     lappend released $name
                 }
                 lappend reroute $name
             }
+        } else {
+            lappend kept [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         }
     }
-    if {[llength $released] > 10} {
-        utl::error FLW 153 "attempt $attempt: more than ten held nets to release: $released"
+    if {[llength $released] > 12} {
+        utl::error FLW 153 "attempt $attempt: more than twelve held nets to release: $released"
     }
     set reroute [lsort -unique $reroute]
     foreach name $reroute {
@@ -195,7 +201,7 @@ if {[llength $violations]} {
     puts $handle [join $released \n]
     close $handle
     write_db $build/7_1_attempt$attempt.odb
-    utl::info FLW 149 "attempt $attempt: [llength $kept] blockages for the next attempt; routed again: $reroute"
+    utl::info FLW 149 "attempt $attempt: [llength $kept] blockages and [llength $released] released nets for the next attempt; routed again: $reroute"
     exit 0
 }
 
