@@ -57,8 +57,11 @@ clone with an empty ``build/``: the frozen and white level databases fail
 only hold on three output data registers, the start of frame route did not
 come clean in three attempts, and the derivative fails one signal slew.
 Run 28 is run 27's frozen build continued through the hold branch stage,
-whose sign-off fails only the stale pending row of its slack check
-(record r19). The cell areas of
+whose first sign-off failed only the stale pending row of its slack check
+and whose second passes. Runs 28E and 28M are the white level ECO and the
+start of frame change built on it, both signed off, and 28C the derivative
+continued through the same stage, open on its two listed items (record
+r19). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -109,4 +112,7 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 27M   patch     Metal route  --         --         --       --       --    --          r19
 27C   patch     GDS          +4.7 ps    0          +5.4 ps  0        0     10,778 um2  r19
 28    a23b215   GDS          +7.1 ps    0          +5.6 ps  0        0     10,799 um2  r19
+28E   patch     GDS          +7.9 ps    0          +5.7 ps  0        0     10,812 um2  r19
+28M   patch     GDS          +7.8 ps    0          +5.9 ps  0        0     10,812 um2  r19
+28C   patch     GDS          +4.7 ps    0          +5.4 ps  0        0     10,778 um2  r19
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

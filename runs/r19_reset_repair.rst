@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r19_reset_repair.rst    Run 27: the four levels after the reset repair
+.. r19_reset_repair.rst    Runs 27 and 28: the four levels after the reset repair
 .. ============================================================================
 
-===============================================
-R19 Run 27: the four levels after the reset repair
-===============================================
+=========================================================
+R19 Runs 27 and 28: the four levels after the reset repair
+=========================================================
 
 1 The run
 =========
@@ -284,17 +284,147 @@ the white level and start of frame levels were not built again on its
 frozen database. The derivative's build predates the stage, which finds
 no hold miss there.
 
-7 Not done
+7 The other levels on run 28's frozen database (28E, 28M, 28C)
+==============================================================
+
+Run 27's clone, with run 28's frozen database in its ``build/``, was
+brought to commit ``a1623e6``, whose flow differs from run 28's only in
+documents and records. ``make metal THREADS=8`` then built the white level
+ECO on run 28's final frozen database (run 28E) and the start of frame
+change on it (run 28M), while ``make compact COMPACT_THREADS=7`` took the
+derivative from its routed repair through the hold branch stage, the power
+recovery, the final database and the GDS (run 28C). The frozen stages and
+the derivative's stages up to its routed repair were up to date by their
+stamps and were not run again. Each level was signed off whole as its
+database came out, with ``--record`` on the released levels, and the own
+checks and the hand-off set of each level followed its sign-off run, as
+``signoff-released`` and ``signoff-compact`` give them.
+
+========================================= ============ ===================================
+Step                                      Finished     Note
+========================================= ============ ===================================
+Derivative hold branch, final, GDS        11:28        no endpoint short of hold
+White level ECO final database and GDS    11:56        173 added, 42 removed, 2 resized
+Derivative sign-off                       11:59        7 threads
+Frozen sign-off (run 28, again)           12:28        6 threads
+Start of frame route, commit ``9763d85``  12:35        stopped with FLW-0143 after 4 attempts
+Start of frame route, commit ``78a1b1b``  12:56        clean in the third attempt
+White level ECO sign-off                  12:57        6 threads, failed on the stale row
+Start of frame sign-off                   13:24        6 threads
+White level ECO sign-off, second run      13:44        6 threads, after commit ``8571ddd``
+Start of frame own checks and hand-off    13:48
+========================================= ============ ===================================
+
+The derivative's hold branch stage found no endpoint short of 5 ps of hold
+and changed nothing, and its sign-off run gave run 27C's figures::
+
+    [INFO FLW-0160] 0 endpoints short of 5.0 ps of hold
+    SIGNOFF OPEN dre_compact (not signed off): 27 passed; open: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The white level ECO's edit added 151 cells, removed 21, resized one and
+reconnected 34, and its final database counts 173 added, 42 removed and 2
+resized, as run 27E's did. It kept the hold branch's cells of the frozen
+database, so its routed repair ended at +5.3 ps of hold at FF in
+the flow's timing. Its sign-off run failed only on the pending row of the
+hold miss, under which nothing failed any more::
+
+    SIGNOFF FAIL dre_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+        fail pending/*: nothing fails under the pending row dre_eco:slack: remove the row
+
+The row was removed (commit ``8571ddd``) and the whole sign-off run
+repeated on the same database.
+
+7.1 Start of frame route
+------------------------
+
+The start of frame edit took the spares of release 1.4 and left 24
+touched nets, 15 of them with a load. With the route script of run 27M,
+the first attempt ended as run 27M's did, with six corner spacing
+violations and the short of ``u_parser/frame_start_valid`` against held
+net ``net7552`` on M2, at the NOR2's output pin. The short stands at the
+pin's way in, where the blockage of the next attempt cannot keep the
+router off, and the same short came back in run 27M's third attempt.
+
+A first change (commit ``9763d85``) released, from the second attempt on,
+the held partner of every violation on a touched net, and allowed four
+attempts. Its attempts routed 15, 5, 6 and 6 nets and stopped with two
+violations after the fourth. The blockage of the second attempt, left
+over a short that the release would have cured, then sat on the only way
+into ``frame_start_valid``'s pin.
+
+The route script now releases the held partner of a short at once, and
+that of any violation from the second attempt on, in place of a blockage;
+a violation whose partner is a clock net, or that has no held partner,
+still gets a blockage (commit ``78a1b1b``, at most twelve released nets
+and five attempts). Its attempts gave::
+
+    [INFO FLW-0149] attempt 1: 6 blockages and 1 released nets for the next attempt; routed again: net7552 u_parser/_0159_ u_parser/_0366_ u_parser/frame_start u_parser/frame_start_next u_parser/frame_start_valid
+    [INFO FLW-0149] attempt 2: 6 blockages and 3 released nets for the next attempt; routed again: {schedules_done\[9\]} u_parser/_0059_ u_parser/_0366_ u_parser/frame_start_valid
+    [INFO FLW-0141] attempt 3: 4 touched nets to route, 3 of them released
+    [INFO FLW-0148] attempt 3: 0 violations on touched nets after the held wires are back
+
+The final database reconnects ten cells and adds, removes, resizes and
+moves none. The new paths through the flag keep 97.8 ps of setup at SS and
+82.3 ps of hold at FF in the flow's timing. Sign-off counts 27 rerouted
+nets against the goal of 40: the touched nets and the three released ones.
+The touched nets are shown in the following picture (``touched.png`` of
+the stage).
+
+.. image:: img/r19_metal_touched.png
+
+7.2 Results
+-----------
+
+The sign-off runs gave::
+
+    SIGNOFF PASS dre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dre_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The white level line is its second whole run, after the row was removed.
+
+The figures are given in the following table.
+
+==================================== ============= ============= ============= =============
+Figure (sign-off, workload)          Run 28        Run 28E       Run 28M       Run 28C
+==================================== ============= ============= ============= =============
+Setup at SS                          +7.1 ps       +7.9 ps       +7.8 ps       +4.7 ps
+Hold at SS, TT and FF                +14.9, +11.6, +14.8, +11.8, +14.8, +11.7, +5.1, +15.8,
+                                     +5.6 ps       +5.7 ps       +5.9 ps       +5.4 ps
+power_mw (goal 48.0)                 47.457        47.447        47.448        46.809
+clock_power_mw (goal 4.5)            4.393         4.400         4.401         3.933
+placed_cells (goal 74,000 / 74,200)  73,846        73,977        73,977        73,598
+Synthesized cells (sign-off count)   69,545        69,804        69,723        69,723
+Cells added, removed, resized, moved --            173, 42, 2, 0 0, 0, 0, 0    --
+Nets rerouted                        --            289           27            --
+Clock pin slew                       54.6 ps       54.6 ps       54.6 ps       53.9 ps
+Signal slew                          pass          pass          pass          322.3 ps
+Static IR drop                       1.62%         1.62%         1.62%         1.07%
+Mutants (all, control)               28/30, 17/20  28/30, 17/20  28/30, 17/20  28/30, 17/20
+DRC, LVS                             pass          pass          pass          pass
+==================================== ============= ============= ============= =============
+
+The own checks passed on each level's final views: the four-state reset
+simulation of the RTL and of the netlist, the scan shift through 8 chains
+(111 lockup latches on the released levels, 115 on the derivative), the
+SLVT share (11.01%, 11.09%, 11.09% and 9.52%), the floorplan and scan
+check, and the port clock report (216 port registers; at SS -24.9 to
++2.3 ps on run 28, -25.4 to +3.1 ps on 28E and 28M and -24.2 to +6.4 ps
+on 28C). The hand-off sets of all four were built, with all six standalone
+SDCs and all three Liberty models of each within 5 ps and the bad SDC and
+the bad model failing. Run 28M's LEF pins equal run 28E's (156 pins), and
+run 28C's LEF has run 28M's pin order; both checks fail on their bad
+cases.
+
+8 Not done
 ==========
 
 No database of the repaired RTL is released. Release 1.4 (commit
 ``10f1bce``) stays the released set, with the stream ports of the RTL
-before the repair. Open are the white level ECO on run 28's frozen
-database and its sign-off, the own checks and hand-off set of run 28, the
-start of frame route and its
-sign-off, the hand-off set of the white level database,
-the LEF pin order of the derivative against the start of frame database,
-and one ``make signoff`` from an empty ``build/``.
+before the repair. Open are one ``make signoff`` from an empty ``build/``
+at the current flow, which would make run 28's databases a release, and
+the derivative's signal slew (322.3 ps on one net) and record row, which
+stay listed while its own job is deferred.
 
 The four-state reset check's bad case removed only the reset of the ready
 register, which the repaired RTL also clears from ``rst_n``, so the check

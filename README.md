@@ -18,76 +18,89 @@ out again in the next SoC's 3:2 slot of 194.4 x 129.6 um.
 The RTL on the main branch closes both stream ports at the first edge that
 samples `rst_n` low and holds the RTL checks off after a scan shift (commit
 `a23b215`). Release 1.4 is built from the RTL before that repair (commit
-`b8aa56c`), whose stream ports stay open for three cycles into a reset. The
-four levels of the repaired RTL were laid out again as run 27, and the
-frozen level once more with the hold stage as run 28. None of them is
-released (see State).
+`b8aa56c`), whose stream ports stay open for three cycles into a reset.
+The four levels of the repaired RTL are laid out as run 28 (28, 28E, 28M
+and 28C). Its frozen, white level and start of frame databases are signed
+off (SIGNOFF PASS), and the derivative is SIGNOFF OPEN on the two items of
+`signoff/pending`. Run 28 is not yet a release (see State).
 
-![Routed DRE at the same scale: start of frame database, run 25M (release 1.4, left), and the derivative, run 26 (right)](doc/img/dre_layout.png)
+![Routed DRE at the same scale: start of frame database, run 28M (left), and the derivative, run 28C (right)](doc/img/dre_layout.png)
 
 The picture is written by `make readme-picture` from the route pictures of
 `flow/metal_picture.tcl` and the derivative's final stage. Run 27's frozen
-layout is pictured in `runs/r19_reset_repair.rst`.
+layout and run 28M's touched nets are pictured in
+`runs/r19_reset_repair.rst`.
 
 ## Targets and results
 
-Each target of the specification is given below with the figures of run 27
-of the repaired RTL: 27 (frozen database), 27E (white level) and 27C (the
-derivative), built from commit `1fa9e8a` with the flow of commit `eed7f76`
-and signed off with the testbench of commit `ecabe35`. The start of frame
-database of run 27 was not made (its route did not come clean). Release
-1.4's figures are in `doc/releases.rst`. Figures that rest on the SRAMs'
-typical-only views (timing through a macro, power, IR) are estimates.
+Each target of the specification is given below with the figures of run 28
+of the repaired RTL: 28 (frozen database), 28E (white level), 28M (start of
+frame) and 28C (the derivative). Run 28's frozen database is run 27's
+build from an empty `build/` (RTL and testbench of commit `1fa9e8a`, flow
+of commit `eed7f76`) continued through the hold branch stage of commit
+`9300641`. The white level ECO and the derivative were built on it with the
+flow of commit `a1623e6`, and the start of frame change with the route
+script of commit `78a1b1b`. All four were signed off at commit `8571ddd`.
+Release 1.4's figures are in `doc/releases.rst`. Figures that rest on the
+SRAMs' typical-only views (timing through a macro, power, IR) are
+estimates.
 
-| Target | Limit | Frozen (run 27) | White level (27E) | Derivative (27C) | Source |
-|---|---|---|---|---|---|
-| Clock, setup at SS with OCV | 943 ps | +7.1 ps | +7.8 ps | +4.7 ps | sign-off |
-| Hold at SS, TT and FF | 0 ps | **-3.7, -10.5 and -13.8 ps** (3 endpoints) | **-3.0, -10.7 and -13.5 ps** (3 endpoints) | +5.1, +15.8 and +5.4 ps | sign-off |
-| Clock pin slew | 60 ps | 54.6 ps | 54.6 ps | 53.9 ps | sign-off |
-| Port registers against the register mean | 47.15 ps | -24.9 to +2.3 ps at SS | -25.4 to +3.1 ps at SS | -24.2 to +6.4 ps at SS | own script |
-| Signal slew | 320 ps | pass | pass | **322.3 ps** (one net) | sign-off |
-| Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | `test=workload` |
-| Size | about 50,000 cells, ceiling 100,000 | 69,545 synthesized, 73,838 placed | 69,804, 73,969 | 69,723, 73,598 | sign-off |
-| Starting utilization | 53% | 53.07% (outline of release 1.4) | unchanged | 65.55% (set by the slot) | floorplan check |
-| Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
-| SLVT share | at most 32% | 11.01% | 11.09% | 9.52% | own script |
-| Routing layers | M1 to M7 signal, M8 and M9 power | 0 router violations | 0 | 0 | flow, sign-off |
-| Static IR drop | 2% a rail | 1.62% | 1.62% | 1.07% | sign-off |
-| Power on the workload | at most 48.0 mW (goal) | 47.46 mW | 47.45 mW | 46.81 mW | sign-off |
-| Clock power | at most 4.5 mW (goal) | 4.39 mW | 4.40 mW | 3.93 mW | sign-off |
-| DRC and LVS | clean | pass | pass | pass | sign-off |
-| Testbench, coverage | every run, 90% | 11 of 11, 100% | 12 of 12, 100% | 12 of 12, 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off |
-| Cells added, removed, resized, moved | own goals | -- | 173, 42, 2, 0 (at most 180 added) | -- | sign-off |
-| Nets rerouted | own goals | -- | 289 (at most 300) | -- | sign-off |
+| Target | Limit | Frozen (run 28) | White level (28E) | Start of frame (28M) | Derivative (28C) | Source |
+|---|---|---|---|---|---|---|
+| Clock, setup at SS with OCV | 943 ps | +7.1 ps | +7.9 ps | +7.8 ps | +4.7 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +14.9, +11.6 and +5.6 ps | +14.8, +11.8 and +5.7 ps | +14.8, +11.7 and +5.9 ps | +5.1, +15.8 and +5.4 ps | sign-off |
+| Clock pin slew | 60 ps | 54.6 ps | 54.6 ps | 54.6 ps | 53.9 ps | sign-off |
+| Port registers against the register mean | 47.15 ps | -24.9 to +2.3 ps at SS | -25.4 to +3.1 ps at SS | -25.4 to +3.1 ps at SS | -24.2 to +6.4 ps at SS | own script |
+| Signal slew | 320 ps | pass | pass | pass | **322.3 ps** (one net) | sign-off |
+| Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | 34.53 | `test=workload` |
+| Size | about 50,000 cells, ceiling 100,000 | 69,545 synthesized, 73,846 placed | 69,804, 73,977 | 69,723, 73,977 | 69,723, 73,598 | sign-off |
+| Starting utilization | 53% | 53.07% (outline of release 1.4) | unchanged | unchanged | 65.55% (set by the slot) | floorplan check |
+| Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
+| SLVT share | at most 32% | 11.01% | 11.09% | 11.09% | 9.52% | own script |
+| Routing layers | M1 to M7 signal, M8 and M9 power | 0 router violations | 0 | 0 | 0 | flow, sign-off |
+| Static IR drop | 2% a rail | 1.62% | 1.62% | 1.62% | 1.07% | sign-off |
+| Power on the workload | at most 48.0 mW (goal) | 47.46 mW | 47.45 mW | 47.45 mW | 46.81 mW | sign-off |
+| Clock power | at most 4.5 mW (goal) | 4.39 mW | 4.40 mW | 4.40 mW | 3.93 mW | sign-off |
+| DRC and LVS | clean | pass | pass | pass | pass | sign-off |
+| Testbench, coverage | every run, 90% | 11 of 11, 100% | 12 of 12, 100% | 12 of 12, 100% | 12 of 12, 100% | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off |
+| Cells added, removed, resized, moved | own goals | -- | 173, 42, 2, 0 (at most 180 added) | 0, 0, 0, 0 (at most 0 each) | -- | sign-off |
+| Nets rerouted | own goals | -- | 289 (at most 300) | 27 (at most 40) | -- | sign-off |
 
 ## State
 
 The state of each level is given in the following table. The rows of
 `signoff/pending` list every item that fails on a built database, with its
-figure. Run 27's start of frame database was not made, so it has none.
+figure.
 
-| Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 27 (repaired RTL) |
+| Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 28 (repaired RTL) |
 |---|---|---|---|
-| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | Run 27 **SIGNOFF FAIL**: hold from `m_axis_tready` to three `u_stream_out/out_data` registers, -13.8 ps at FF; own checks and hand-off checks pass. Run 28 (with the hold branch stage): **SIGNOFF FAIL** only on the stale pending row of its slack check, whose `--only slack` run passes once the row is removed; hold +5.6 ps at FF; own checks and hand-off not run |
-| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF FAIL**: the same hold miss (-13.5 ps at FF); the frozen check passes with the spares of this layout; own checks pass |
-| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | not made: one corner spacing violation on a touched net after the three route attempts |
-| Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF FAIL**: signal slew 322.3 ps on one window net against 320 ps; record row open; own checks and hand-off checks pass |
+| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF PASS** (run 28); own checks and hand-off checks pass |
+| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF PASS** (run 28E, its second whole run, after the stale hold row was removed); own checks and hand-off checks pass |
+| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | **SIGNOFF PASS** (run 28M); own checks and hand-off checks pass, and its LEF pins equal run 28E's |
+| Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF OPEN** (run 28C): signal slew 322.3 ps on one window net against 320 ps, and no record row, both listed in `signoff/pending` while the derivative's own job is deferred; own checks and hand-off checks pass, and its LEF pin order equals run 28M's |
 
 Release 1.4's three databases were built and signed off by one `make
 signoff THREADS=8` from an empty `build/` in a fresh clone of commit
 `10f1bce` (run 25, `runs/r17_release_1_4.rst`), with the own checks and the
 hand-off checks passing on all three. Run 27 (`runs/r19_reset_repair.rst`)
 was built from an empty `build/` in a fresh clone, the released chain at
-eight threads beside the derivative at seven, and each level was signed
-off as its database came out. Its frozen and white level databases equal
-those of a second clean build of commit `eed7f76` byte for byte. The hold miss sits at the output data registers:
-each takes a fast and a slow branch from `m_axis_tready`,
-and the routed repair buffers the port's net, which the slow branch's 7 ps
-of setup at SS cannot afford. The hold branch stage (`flow/hold_branch.tcl`)
-delays the fast branch alone, and run 28 meets hold with it (record R19,
-sections 3 and 6). The white level and start of frame levels are still to
-be built on run 28's frozen database.
+eight threads beside the derivative at seven. Its frozen and white level
+databases equal those of a second clean build of commit `eed7f76` byte for
+byte. They failed hold at three output data registers, each of which takes
+a fast and a slow branch from `m_axis_tready`; the routed repair buffers
+the port's net, which the slow branch's 7 ps of setup at SS cannot afford.
+The hold branch stage (`flow/hold_branch.tcl`) delays the fast branch
+alone. Run 28 continued run 27's `build/`: the frozen level from its routed
+repair through that stage, then the white level ECO and the start of frame
+change on its final database, and the derivative from its routed repair
+(record R19, sections 6 and 7). Each level was signed off as its database
+came out, with `--record` on the released levels (`runs/signoff.csv`).
+No `make signoff` from an empty `build/` has been run at the
+current flow, so run 28 is not a release.
+
+Every ECO and metal change script in the tree is used by run 28's layout,
+so none is kept outside the build.
 
 ## Releases
 
@@ -101,8 +114,11 @@ floorplan check's fraction and per-level outline, and the LEF pin order
 check, with the Makefile, CI and the sign-off configurations to match. The
 released chain was rebuilt with those scripts and equals release 1.4 byte
 for byte at every stage (`runs/r18_compact_derivative.rst`, section 7).
-The RTL repair of commit `a23b215` then changed every database, and no
-database of it is released yet. Release 1.3 is commit `6d018c1` (run 23).
+The RTL repair of commit `a23b215` then changed every database. Run 28
+signs off the frozen, white level and start of frame databases of the
+repaired RTL, with the hold branch stage (commit `9300641`) and the start
+of frame route's release of held nets (commit `78a1b1b`); the release run
+that would make them a release is still to be made. Release 1.3 is commit `6d018c1` (run 23).
 The history of releases 1.0 to 1.4 is in `doc/releases.rst`.
 
 ## Use
