@@ -175,7 +175,8 @@ which nothing fails any more (its port registers now lie from -24.2 to
 +6.4 ps of the register mean at SS), so the row was removed. Its
 ``electrical`` check fails on one window net that feeds the five
 ``u_window/g_staging[*].stored[161]`` D pins at 322.3 ps of slew at SS
-against 320 ps, which the routed repair left. It is listed as pending.
+against 320 ps, which the power recovery left (section 7.2). It is listed
+as pending.
 
 The figures are given in the following table, against release 1.4.
 
@@ -403,6 +404,17 @@ Static IR drop                       1.62%         1.62%         1.62%         1
 Mutants (all, control)               28/30, 17/20  28/30, 17/20  28/30, 17/20  28/30, 17/20
 DRC, LVS                             pass          pass          pass          pass
 ==================================== ============= ============= ============= =============
+
+The derivative's slew miss is on net ``bus_words[161]``, which
+``u_line_buffer/_2826_``, a NAND2x1 about 60 um east of the five
+``u_window/g_staging[*].stored[161]`` D pins, drives. In ``5_4_hold.odb``
+the cell is ``NAND2x1_ASAP7_75t_SL`` and in the final database
+``NAND2x1_ASAP7_75t_L``: the power recovery (``flow/vt_recover.tcl``)
+swaps a cell to LVT when setup and hold keep their bars, and it does not
+check the slew of the nets that the cell drives. A slew bar there changes
+the stage's input for every level, so it waits for the derivative's own
+job; the weakness stands for the released levels too, where sign-off's
+slew check passes on runs 28, 28E and 28M.
 
 The own checks passed on each level's final views: the four-state reset
 simulation of the RTL and of the netlist, the scan shift through 8 chains
