@@ -36,11 +36,14 @@ layout and run 28M's touched nets are pictured in
 Each target of the specification is given below with the figures of run 28
 of the repaired RTL: 28 (frozen database), 28E (white level), 28M (start of
 frame) and 28C (the derivative). Run 28's frozen database is run 27's
-build from an empty `build/` (RTL and testbench of commit `1fa9e8a`, flow
+build from an empty `build/` (a fresh clone of commit `1fa9e8a`, flow
 of commit `eed7f76`) continued through the hold branch stage of commit
 `9300641`. The white level ECO and the derivative were built on it with the
 flow of commit `a1623e6`, and the start of frame change with the route
-script of commit `78a1b1b`. All four were signed off at commit `8571ddd`.
+script of commit `78a1b1b`. The four sign-off runs ran between commits
+`a1623e6` and `8571ddd`, whose sign-off files differ only in a comment of
+`signoff/dre_metal.toml` and in the white level's hold row of
+`signoff/pending`, removed before its second run.
 Release 1.4's figures are in `doc/releases.rst`. Figures that rest on the
 SRAMs' typical-only views (timing through a macro, power, IR) are
 estimates.
