@@ -10,7 +10,11 @@
 # share one footprint and pin layout, so the routed wires stand; final.tcl
 # places the fill around the new implants. Hold only gains from a slower
 # data cell, and cells that drive a clock net are left alone, so that no
-# clock arrival moves.
+# clock arrival moves. A slower cell also drives a slower edge: every pin of
+# the nets that a swapped cell drives keeps the slew bar below. Without it,
+# run 28C's recovery took a NAND2x1 that drives five flops 60 um away to
+# LVT, and the net's slew at SS went from within the limit to 322.3 ps,
+# against the kit's 320 ps, in this stage's timing and in sign-off's.
 #
 # On build 22b's repaired database (5_4_eco.odb) 13,289 of 19,469
 # SLVT cells moved, leakage at TT fell from 0.230 to 0.119 mW, and the worst
@@ -31,6 +35,10 @@ if {[info exists ::env(DRE_VT_OUTPUT)]} {
 # and a hold slack no worse than before or this floor, in ps
 set setup_bar 30.0
 set hold_bar  10.0
+
+# Slew bar in ps at every pin of a net that a swapped cell drives: the kit's
+# limit of 320 ps less 5%
+set slew_bar 304.0
 if {[info exists ::env(DRE_VT_SETUP_BAR)]} {
     set setup_bar $::env(DRE_VT_SETUP_BAR)
 }
@@ -76,6 +84,25 @@ proc instance_slacks {inst} {
     return [list $setup $hold]
 }
 
+# Worst slew in ps over the pins of the nets that the instance drives
+proc driven_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set pin [sta::find_pin [$other getName]]
+            if {$pin eq "NULL"} continue
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 # A cell is in the clock network if it drives a clock net
 proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
@@ -112,8 +139,9 @@ utl::info FLW 91 "[llength $candidates] of $slvt SLVT cells keep $setup_bar ps a
 
 # All candidates swap at once. Every swapped cell that a path through it
 # now takes under the bar goes back, all of them after one timing update,
-# and the check repeats until none does; going back only gives slack back,
-# so it ends. A path under the bar gives back all its swapped cells.
+# and the check repeats until none does; going back only gives slack back
+# and makes edges faster, so it ends. A path under the bar gives back all its
+# swapped cells, and so does a driven net over the slew bar.
 set swapped {}
 foreach entry $candidates {
     lassign $entry name setup hold twin own
@@ -128,8 +156,13 @@ while {1} {
     set back {}
     foreach entry $swapped {
         lassign $entry name setup hold twin own
-        lassign [instance_slacks [$block findInst $name]] new_setup new_hold
-        if {$new_setup < $setup_bar || $new_hold < min($hold, $hold_bar)} {
+        set inst [$block findInst $name]
+        lassign [instance_slacks $inst] new_setup new_hold
+        set slew [driven_slew $inst]
+        if {$slew > $slew_bar} {
+            utl::info FLW 170 "$name drives a net at [format %.1f $slew] ps of slew"
+        }
+        if {$new_setup < $setup_bar || $new_hold < min($hold, $hold_bar) || $slew > $slew_bar} {
             lappend back $entry
         } else {
             lappend kept $entry
