@@ -60,8 +60,11 @@ Run 28 is run 27's frozen build continued through the hold branch stage,
 whose first sign-off failed only the stale pending row of its slack check
 and whose second passes. Runs 28E and 28M are the white level ECO and the
 start of frame change built on it, both signed off, and 28C the derivative
-continued through the same stage, open on its two listed items (record
-r19). The cell areas of
+continued through the same stage, open on its two listed items. Run 29C
+is run 28C's derivative taken through the power recovery again with its
+slew bar, open only on its record row. Run 30 is a second build of the
+released chain from an empty ``build/``, not signed off, whose stage
+databases equal runs 28, 28E and 28M byte for byte (record r19). The cell areas of
 runs 9 on are sign-off's, and so is the slack of rows ECO and 14 on.
 
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======
@@ -115,4 +118,5 @@ ECO   patch     GDS          +15.0 ps   0          +1.5 ps  0        0     11,37
 28E   patch     GDS          +7.9 ps    0          +5.7 ps  0        0     10,812 um2  r19
 28M   patch     GDS          +7.8 ps    0          +5.9 ps  0        0     10,812 um2  r19
 28C   patch     GDS          +4.7 ps    0          +5.4 ps  0        0     10,778 um2  r19
+29C   patch     GDS          +4.7 ps    0          +5.4 ps  0        0     10,778 um2  r19
 ===== ========= ============ ========== ========== ======== ======== ===== =========== ======

@@ -405,17 +405,6 @@ Mutants (all, control)               28/30, 17/20  28/30, 17/20  28/30, 17/20  2
 DRC, LVS                             pass          pass          pass          pass
 ==================================== ============= ============= ============= =============
 
-The derivative's slew miss is on net ``bus_words[161]``, which
-``u_line_buffer/_2826_``, a NAND2x1 about 60 um east of the five
-``u_window/g_staging[*].stored[161]`` D pins, drives. In ``5_4_hold.odb``
-the cell is ``NAND2x1_ASAP7_75t_SL`` and in the final database
-``NAND2x1_ASAP7_75t_L``: the power recovery (``flow/vt_recover.tcl``)
-swaps a cell to LVT when setup and hold keep their bars, and it does not
-check the slew of the nets that the cell drives. A slew bar there changes
-the stage's input for every level, so it waits for the derivative's own
-job; the weakness stands for the released levels too, where sign-off's
-slew check passes on runs 28, 28E and 28M.
-
 The own checks passed on each level's final views: the four-state reset
 simulation of the RTL and of the netlist, the scan shift through 8 chains
 (111 lockup latches on the released levels, 115 on the derivative), the
@@ -428,15 +417,74 @@ the bad model failing. Run 28M's LEF pins equal run 28E's (156 pins), and
 run 28C's LEF has run 28M's pin order; both checks fail on their bad
 cases.
 
+7.3 Slew bar in the power recovery (run 29C)
+--------------------------------------------
+
+The derivative's slew miss is on net ``bus_words[161]``, which
+``u_line_buffer/_2826_``, a NAND2x1 about 60 um east of the five
+``u_window/g_staging[*].stored[161]`` D pins, drives. In ``5_4_hold.odb``
+the cell is ``NAND2x1_ASAP7_75t_SL`` and in the final database
+``NAND2x1_ASAP7_75t_L``: the power recovery (``flow/vt_recover.tcl``)
+swapped a cell to LVT when setup and hold kept their bars, and did not
+check the slew of the nets that the cell drives. The stage's own timing
+of ``5_5_vt.odb`` on ``5_4_hold.spef`` reads the same 322.3 ps at those
+pins as sign-off, and its worst slew on the frozen level is 287.8 ps.
+
+A swapped cell now also goes back to SLVT when a pin of a net that it
+drives passes 304 ps, the kit's 320 ps less 5% (commit ``221e679``). The
+stage was run again on run 28's frozen level and on the derivative, each
+from its ``5_4_hold.odb``:
+
+- Frozen: the same 10,339 cells stay on LVT, and ``5_5_vt.odb`` and the
+  final database, netlist and DEF equal run 28's byte for byte; the GDS
+  and SPEF differ only in the date they carry. Run 28's sign-off, own
+  checks and hand-off set stand, and the white level and start of frame
+  databases built on it are unchanged.
+- Derivative (run 29C): two cells go back, 11,533 stay on LVT::
+
+      [INFO FLW-0170] u_line_buffer/_2038_ drives a net at 304.0 ps of slew
+      [INFO FLW-0170] u_line_buffer/_2826_ drives a net at 322.3 ps of slew
+      [INFO FLW-0093] round 1: 6816 cells back to SLVT, 11533 on LVT
+
+  Its whole sign-off run gave::
+
+      SIGNOFF OPEN dre_compact (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  The signal slew passes (worst 300.6 ps at SS), and the row of the miss
+  was removed. Setup (+4.7 ps), hold (+5.1, +15.8 and +5.4 ps),
+  power (46.809 mW), clock power (3.933 mW), cells (73,598) and IR drop
+  (1.07%) are those of run 28C. The own checks passed on its final views
+  (the four-state reset simulation of the RTL and netlist, the scan shift
+  through 8 chains of 1,306 flip-flops and 115 lockup latches, SLVT share
+  9.52%, the floorplan and scan check with its bad cases, port registers
+  -24.2 to +6.4 ps at SS). Its hand-off set was built, with all six
+  standalone SDCs and all three Liberty models within 5 ps and the bad SDC
+  and the bad model failing, and its LEF has run 28M's pin order.
+
+7.4 Repeat build (run 30)
+-------------------------
+
+A fresh clone of commit ``8571ddd`` with ``build/`` absent ran ``make metal
+THREADS=8`` from 13:03 to 15:50, beside the sign-off runs above. Every
+stage database, netlist and DEF of its frozen, white level and start of
+frame levels (39 files, from ``1_synth.v`` to the start of frame's final
+database, ``5_4_hold.odb`` and ``7_1_route.odb`` among them) equals runs
+28, 28E and 28M byte for byte; the final SDCs differ only in the date they
+carry, and GDS and SPEF files, which carry one too, were not compared. Its
+start of frame route took the same three attempts and released the same
+three nets. Its derivative build was stopped in synthesis to free the
+cores for continuous integration.
+
+
 8 Not done
 ==========
 
 No database of the repaired RTL is released. Release 1.4 (commit
 ``10f1bce``) stays the released set, with the stream ports of the RTL
 before the repair. Open are one ``make signoff`` from an empty ``build/``
-at the current flow, which would make run 28's databases a release, and
-the derivative's signal slew (322.3 ps on one net) and record row, which
-stay listed while its own job is deferred.
+at the current flow, which would make run 28's released databases and run
+29C a release, and the derivative's record row, which stays listed while
+its own job is deferred.
 
 The four-state reset check's bad case removed only the reset of the ready
 register, which the repaired RTL also clears from ``rst_n``, so the check

@@ -19,12 +19,13 @@ The RTL on the main branch closes both stream ports at the first edge that
 samples `rst_n` low and holds the RTL checks off after a scan shift (commit
 `a23b215`). Release 1.4 is built from the RTL before that repair (commit
 `b8aa56c`), whose stream ports stay open for three cycles into a reset.
-The four levels of the repaired RTL are laid out as run 28 (28, 28E, 28M
-and 28C). Its frozen, white level and start of frame databases are signed
-off (SIGNOFF PASS), and the derivative is SIGNOFF OPEN on the two items of
-`signoff/pending`. Run 28 is not yet a release (see State).
+The four levels of the repaired RTL are laid out as runs 28 (28, 28E and
+28M) and 29C. The frozen, white level and start of frame databases are
+signed off (SIGNOFF PASS), and the derivative is SIGNOFF OPEN on the one
+item of `signoff/pending`, its record row. They are not yet a release (see
+State).
 
-![Routed DRE at the same scale: start of frame database, run 28M (left), and the derivative, run 28C (right)](doc/img/dre_layout.png)
+![Routed DRE at the same scale: start of frame database, run 28M (left), and the derivative, run 29C (right)](doc/img/dre_layout.png)
 
 The picture is written by `make readme-picture` from the route pictures of
 `flow/metal_picture.tcl` and the derivative's final stage. Run 27's frozen
@@ -33,28 +34,31 @@ layout and run 28M's touched nets are pictured in
 
 ## Targets and results
 
-Each target of the specification is given below with the figures of run 28
-of the repaired RTL: 28 (frozen database), 28E (white level), 28M (start of
-frame) and 28C (the derivative). Run 28's frozen database is run 27's
+Each target of the specification is given below with the figures of the
+repaired RTL's runs 28 (frozen database), 28E (white level), 28M (start of
+frame) and 29C (the derivative). Run 28's frozen database is run 27's
 build from an empty `build/` (a fresh clone of commit `1fa9e8a`, flow
 of commit `eed7f76`) continued through the hold branch stage of commit
-`9300641`. The white level ECO and the derivative were built on it with the
-flow of commit `a1623e6`, and the start of frame change with the route
-script of commit `78a1b1b`. The four sign-off runs ran between commits
-`a1623e6` and `8571ddd`, whose sign-off files differ only in a comment of
-`signoff/dre_metal.toml` and in the white level's hold row of
-`signoff/pending`, removed before its second run.
+`9300641`. The white level ECO was built on it with the flow of commit
+`a1623e6`, and the start of frame change with the route script of commit
+`78a1b1b`. The derivative is run 27's build continued through the hold
+branch stage and the power recovery with its slew bar (commit `221e679`),
+which leaves the frozen database as it was. The released levels were
+signed off between commits `a1623e6` and `8571ddd`, whose sign-off files
+differ only in a comment of `signoff/dre_metal.toml` and in the white
+level's hold row of `signoff/pending`, removed before its second run; the
+derivative at commit `221e679` with its slew row removed.
 Release 1.4's figures are in `doc/releases.rst`. Figures that rest on the
 SRAMs' typical-only views (timing through a macro, power, IR) are
 estimates.
 
-| Target | Limit | Frozen (run 28) | White level (28E) | Start of frame (28M) | Derivative (28C) | Source |
+| Target | Limit | Frozen (run 28) | White level (28E) | Start of frame (28M) | Derivative (29C) | Source |
 |---|---|---|---|---|---|---|
 | Clock, setup at SS with OCV | 943 ps | +7.1 ps | +7.9 ps | +7.8 ps | +4.7 ps | sign-off |
 | Hold at SS, TT and FF | 0 ps | +14.9, +11.6 and +5.6 ps | +14.8, +11.8 and +5.7 ps | +14.8, +11.7 and +5.9 ps | +5.1, +15.8 and +5.4 ps | sign-off |
 | Clock pin slew | 60 ps | 54.6 ps | 54.6 ps | 54.6 ps | 53.9 ps | sign-off |
 | Port registers against the register mean | 47.15 ps | -24.9 to +2.3 ps at SS | -25.4 to +3.1 ps at SS | -25.4 to +3.1 ps at SS | -24.2 to +6.4 ps at SS | own script |
-| Signal slew | 320 ps | pass | pass | pass | **322.3 ps** (one net) | sign-off |
+| Signal slew | 320 ps | pass | pass | pass | pass | sign-off |
 | Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | 34.53 | `test=workload` |
 | Size | about 50,000 cells, ceiling 100,000 | 69,545 synthesized, 73,846 placed | 69,804, 73,977 | 69,723, 73,977 | 69,723, 73,598 | sign-off |
 | Starting utilization | 53% | 53.07% (outline of release 1.4) | unchanged | unchanged | 65.55% (set by the slot) | floorplan check |
@@ -76,12 +80,12 @@ The state of each level is given in the following table. The rows of
 `signoff/pending` list every item that fails on a built database, with its
 figure.
 
-| Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Run 28 (repaired RTL) |
+| Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Repaired RTL |
 |---|---|---|---|
 | Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF PASS** (run 28); own checks and hand-off checks pass |
 | White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF PASS** (run 28E, its second whole run, after the stale hold row was removed); own checks and hand-off checks pass |
 | Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | **SIGNOFF PASS** (run 28M); own checks and hand-off checks pass, and its LEF pins equal run 28E's |
-| Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF OPEN** (run 28C): signal slew 322.3 ps on one window net against 320 ps, and no record row, both listed in `signoff/pending` while the derivative's own job is deferred; own checks and hand-off checks pass, and its LEF pin order equals run 28M's |
+| Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF OPEN** (run 29C) on its record row alone, listed in `signoff/pending` while the derivative's own job is deferred; own checks and hand-off checks pass, and its LEF pin order equals run 28M's |
 
 Release 1.4's three databases were built and signed off by one `make
 signoff THREADS=8` from an empty `build/` in a fresh clone of commit
@@ -99,10 +103,15 @@ repair through that stage, then the white level ECO and the start of frame
 change on its final database, and the derivative from its routed repair
 (record R19, sections 6 and 7). Each level was signed off as its database
 came out, with `--record` on the released levels (`runs/signoff.csv`).
-No `make signoff` from an empty `build/` has been run at the
-current flow, so run 28 is not a release.
+In the derivative (run 28C) the power recovery left one net over the slew
+limit. The recovery now keeps a slew bar, and run 29C is the derivative
+with it (record R19, section 7.3). A second build of commit `8571ddd`
+from an empty `build/` in a fresh clone (run 30, `make metal THREADS=8`)
+gave runs 28, 28E and 28M's stage databases, netlists and DEFs byte for
+byte (section 7.4). No `make signoff` from an empty `build/` has been run
+at the current flow, so these databases are not a release.
 
-Every ECO and metal change script in the tree is used by run 28's layout,
+Every ECO and metal change script in the tree is used by these layouts,
 so none is kept outside the build.
 
 ## Releases
@@ -134,8 +143,8 @@ placement, runs `signoff run --early` on both placed databases, and holds
 both to the floorplan and scan targets with the project's own checks and
 their bad cases. CI gives the mutants four threads, the frozen placement
 six and the derivative's five (`make ci THREADS=6 COMPACT_THREADS=5`).
-`.ci/run` on a clean clone of commit `0bb522c` with an empty HOME passed in
-17 min 5 s, with a sign-off run beside it.
+`.ci/run` on a clean clone of commit `fed7328` with an empty HOME passed in
+14 min 19 s, with a layout build beside it.
 
 | Target | Result |
 |---|---|
@@ -154,7 +163,7 @@ six and the derivative's five (`make ci THREADS=6 COMPACT_THREADS=5`).
 Thread counts are pinned by `THREADS` (default 8) and, for the derivative, `COMPACT_THREADS` (default 7). At eight threads every
 stage of the three levels has repeated byte for byte
 (`runs/r14_release_1_3.rst`, `runs/r15_release_run.rst`,
-`runs/r17_release_1_4.rst`).
+`runs/r17_release_1_4.rst`, `runs/r19_reset_repair.rst` section 7.4).
 
 ## Tools
 
