@@ -486,6 +486,14 @@ at the current flow, which would make run 28's released databases and run
 29C a release, and the derivative's record row, which stays listed while
 its own job is deferred.
 
+The white level ECO's start stamp reads the frozen final database and its
+SPEF, and the SPEF carries the date it was written. A rerun of the frozen
+final stage that gives an equal database therefore starts the white level
+ECO again: after the power recovery's rerun of section 7.3, ``make
+readme-picture`` rebuilt ``6_0_edit.odb`` and ``6_1_route.odb`` (both equal
+to run 30's) before it was stopped. The README picture was then written by
+its ``convert`` command alone. Run 28E's final database was not touched.
+
 The four-state reset check's bad case removed only the reset of the ready
 register, which the repaired RTL also clears from ``rst_n``, so the check
 passed it in CI. The case now removes both, and the check fails on
