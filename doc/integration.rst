@@ -17,16 +17,17 @@ are ``VDD`` and ``VSS``, fed from the block's M9 straps. Signal routing
 inside the block uses M1 to M7, so the SoC may route over it on M8 and M9
 only where the power grid allows.
 
-Three databases are handed over, those of release 1.4. The frozen database
-is the RTL of commit ``b8aa56c`` as laid out by ``make``. In that RTL both
-stream ports stay open for three cycles after ``rst_n`` is first sampled
-low. Section 5 gives the reset rule of the repaired RTL (commit
-``a23b215``), whose databases are not signed off yet. The white level database is the frozen
-one with the white level change of the specification's Section 11.1, made
-as an ECO with the outline, pins, pin order and macro placement unchanged.
-The start of frame database is the white level one with the change of
-Section 11.2, made with metal and vias alone, and it is the database that
-the ISP takes. All three have the same pins, so the SoC floorplan takes any
+Three databases are handed over, all built from the RTL of commit
+``a23b215`` and signed off (SIGNOFF PASS, as the README's state gives it):
+the frozen database (run 28), the white level database (run 28E) and the
+start of frame database (run 28M). The frozen database is that RTL as laid
+out by ``make``. The white level database is the frozen one with the white
+level change of the specification's Section 11.1, made as an ECO with the
+outline, pins, pin order and macro placement unchanged. The start of frame
+database is the white level one with the change of Section 11.2, made with
+metal and vias alone, and it is the database that the ISP takes. In all
+three, both stream ports close at the first edge that samples ``rst_n`` low
+(Section 5). All three have the same pins, so the SoC floorplan takes any
 of them. A fourth database, the derivative for the next SoC's 3:2 slot, is
 described in Section 12.
 
@@ -36,10 +37,12 @@ described in Section 12.
 ``make handoff`` builds the views below for the frozen database in
 ``build/dre/handoff``, for the white level database in
 ``build/eco/handoff`` and for the start of frame database in
-``build/metal/handoff``, with the instance report of each change.
-None of them is committed. Which of them are signed
-off is stated in the README's status and in ``signoff/pending``. The
-derivative's views (Section 12) are built in ``build/compact/handoff``.
+``build/metal/handoff``. The final stage of each change writes its
+instance report (``build/eco/reports/eco_instances_final.txt`` and
+``build/metal/reports/metal_instances.txt``). None of them is committed.
+Which of them are signed off is stated in the README's state and in
+``signoff/pending``. The derivative's views (Section 12) are built in
+``build/compact/handoff``.
 
 ================ ============================================================
 View             Content
@@ -62,11 +65,11 @@ Pin order        Pins by edge in the order of the layout
 Each SDC is read with ``dre.v``, ``dre.spef`` and the kit's Liberty of the
 same corner, one corner a session, keeping its propagated clock, drivers,
 loads and derates. Read that way, every port group's setup and hold slack
-equals the block's sign-off figure (release 1.1 databases, and both
-databases of releases 1.2 and 1.3, runs 21 and 22). The timing
-model is exact only at those drivers and loads with the same 5% derate on
-the block, holds for the functional mode alone, and must not be used for
-scan shift. The release 1.1 views were built before these files existed.
+equals the block's sign-off figure to within 0.1 ps (runs 28, 28E and
+28M, ``make handoff``), and each Liberty model is within 5 ps of flat
+timing in every port group. The timing model is exact only at those
+drivers and loads with the same 5% derate on the block, holds for the
+functional mode alone, and must not be used for scan shift.
 
 Timing through the SRAM macros rests on their single typical view, derated
 in the constraints, so every figure that crosses a macro (the read paths,
@@ -76,40 +79,39 @@ the macro clock offset, power and IR drop) is an estimate.
 ==========
 
 The block has one clock, ``clk``, with a period of 943 ps in the function
-mode and 5.0 ns in the shift mode. Its tree has 7 to 13 buffers and gates
-between the port and each register, 131 clock gates and 992 leaf nets of
-10.6 sinks on average, built of ``BUFx4`` leaves and ``BUFx6f`` stages. The
-SRAM clock pins hang on the register tree through buffers of their own. The
-insertion delays of the frozen database of release 1.2 (run 21; release
-1.3 keeps its tree, and run 22 reads the same port register offsets),
-from the project's clock report on the extracted parasitics, are given in
-the following table.
-The SoC must balance its clock to the mean arrival at the registers, since
-the port budgets are measured from it.
+mode and 5.0 ns in the shift mode. In the start of frame database (run
+28M) its tree has 8 to 16 buffers between the port and each register,
+clock gates not counted, 132 clock gates (131 of the frozen database and
+the white level change's one) and 993 leaf nets of 10.6 sinks on average,
+built mostly of ``BUFx4`` leaves and ``BUFx6f`` stages. The SRAM clock pins
+hang on the register tree through buffers of their own. The insertion
+delays from the project's clock report on the extracted parasitics of run
+28M are given in the following table; the frozen and white level databases
+differ from them by less than 1 ps in every row. The SoC must balance its
+clock to the mean arrival at the registers, since the port budgets are
+measured from it.
 
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
-Mean arrival at the registers       377.5 ps     210.0 ps
-Port registers against the mean     -29.9 to     -17.2 to
-                                    +19.1 ps     +8.6 ps
-SRAM clock pins against the mean    -70.6 to     -41.6 to
-                                    +60.2 ps     +40.8 ps
+Mean arrival at the registers       412.7 ps     233.3 ps
+Port registers against the mean     -25.4 to     -13.2 to
+                                    +3.1 ps      +6.2 ps
+SRAM clock pins against the mean    -94.0 to     -53.1 to
+                                    +18.3 ps     +7.3 ps
 =================================== ============ ============
 
-Sign-off reads 196.8 ps of clock skew over all registers, large because
+Sign-off reads 173.4 ps of clock skew over all registers, large because
 the gated branches are built early or late on purpose, to meet setup and
-hold between units. The port
-registers, which the SoC sees, are held within the 47.15 ps of the
-specification. The plan's SRAM clock lead of about 100 ps is not reached (a
-mean of 3.8 ps after the register mean at SS), and the read paths meet
-timing without it.
+hold between units. The port registers, which the SoC sees, are held
+within the 47.15 ps of the specification. The plan's SRAM clock lead of
+about 100 ps is not reached (a mean of 30.5 ps before the register mean at
+SS), and the read paths meet timing without it.
 
-Four builds of release 1.3 gave the same frozen database byte for byte,
-among them run 23, one ``make signoff`` from an empty ``build/``, and
-release 1.4's release run 25 gave it again (``runs/r14_release_1_3.rst``,
-``runs/r15_release_run.rst``, ``runs/r17_release_1_4.rst``), so these
-figures hold for any rebuild at eight threads.
+A second build from an empty ``build/`` in a fresh clone at eight threads
+(run 30) gave the stage databases, netlists and DEFs of runs 28, 28E and
+28M byte for byte (record R19, section 7.4), so these figures hold for a
+rebuild at eight threads.
 
 4 Timing at the boundary
 ========================
@@ -171,8 +173,10 @@ takes effect with the geometry, after the last beat of the stripe before
 it. A receiver that counted stripes by TUSER must count them by the end of
 the last row of each stripe instead.
 
-The change connects 10 spare cells and reroutes 24 nets, and no cell is
-added, removed, resized or moved (``runs/r16_metal_start_of_frame.rst``).
+The change reconnects ten cells, nine spares and the residual unit's TUSER
+register, and adds, removes, resizes and moves none. Sign-off counts 27
+rerouted nets: the 24 touched nets and three held nets that stood in a
+touched net's way and were routed again (run 28M, record R19, section 7.1).
 Its LEF pins equal the white level database's, which ``make handoff``
 checks. The GDS layers whose shapes differ from the white level database's
 are M1 to M6 and V1 to V5, so a respin of this change makes those eleven
@@ -186,9 +190,9 @@ masks again and no base layer. M7, M8 and M9 are unchanged.
 invert between flip-flops, since SDFH has only an inverted output. They
 are ordered by the clock tree, and where a chain steps to a later clock
 branch it passes a ``DLLx1`` lockup latch clocked from the launching leaf
-(102 in releases 1.2 and 1.3), which holds a bit for half a cycle and does not invert
-it. Every clock gate is transparent while ``scan_en`` is 1. The shift mode
-is timed at 5.0 ns.
+(111 in each of the three databases), which holds a bit for half a cycle
+and does not invert it. Every clock gate is transparent while ``scan_en``
+is 1. The shift mode is timed at 5.0 ns.
 
 9 Spare cells
 =============
@@ -196,23 +200,24 @@ is timed at 5.0 ns.
 Two pools of spare cells lie by the parser and by the residual unit. Their
 flip-flops are on the scan chains with D tied low, so a change that uses
 them keeps the chain lengths. The white level change takes its registers
-from these pools where they serve, as its instance report in ``runs/``
+from these pools where they serve, as its instance report (Section 2)
 lists. The start of frame change takes one flip-flop, an AO22, three
 inverters, a NAND2 and a NOR2 of the parser pool and a NAND2 and an
 inverter of the residual pool. Each pool keeps at least five flip-flops,
-one clock gate and at least one gate of each kind for a later change (the parser pool one inverter and one AO22).
+one clock gate and at least one gate of each kind for a later change (the
+parser pool one inverter and one AO22).
 
 10 Power and IR drop
 ====================
 
-The power of the frozen database on the bench's workload at TT and 943 ps
-is 47.09 mW, 4.28 mW of it in the clock network and 0.13 mW leakage, and
-the static IR drop is 1.49% of VDD (10.4 mV) and 1.19% on VSS, against the
-specification's 2% a rail (run 22, sign-off). 8.38% of the cells are SLVT;
-the rest of the logic is LVT and RVT. The SRAM macros have no power view,
-so their power is the stated 25.0 mW and both figures are estimates. The
-ECO database adds 168 cells and reads 47.08 mW (run 22E), and the start of
-frame database reads 47.08 mW as well (runs 24M and 25M).
+The power of the start of frame database on the bench's workload at TT and
+943 ps is 47.45 mW, 4.40 mW of it in the clock network and 0.15 mW leakage,
+and the static IR drop is 1.62% of VDD (11.3 mV) and 1.20% on VSS, against
+the specification's 2% a rail (run 28M, sign-off). 11.09% of the cells are
+SLVT; the rest of the logic is LVT and RVT. The SRAM macros have no power
+view, so their power is the stated 25.0 mW and both figures are estimates.
+The frozen database reads 47.46 mW (run 28) and the white level database,
+which adds 173 cells, removes 42 and resizes 2, 47.45 mW (run 28E).
 
 11 Sign-off state
 =================
@@ -221,23 +226,19 @@ The three databases are judged by the ``signoff`` command with the same
 locked limits (``signoff/dre.toml``, ``signoff/dre_eco.toml`` and
 ``signoff/dre_metal.toml``). The state of each is given in the README, and
 every item that is not met is a row of ``signoff/pending`` with its best
-figure and cause (none). All three were built and signed off by one
-``make signoff`` from an empty ``build/``, release 1.4's release run 25
-(``runs/r17_release_1_4.rst``). Not
-judged by sign-off are the inside of the SRAM macros, which are black
-boxes in DRC and LVS and typical-only in timing, and 30,517 DRC markers in
-17 rules that stock blocks break too (run 22).
+figure and cause (none for these three). Each was signed off whole as its
+database came out of the build, and a second build from an empty
+``build/`` gave the same stage databases, netlists and DEFs (Section 3). Not judged by sign-off
+are the inside of the SRAM macros, which are black boxes in DRC and LVS
+and typical-only in timing, and 30,175 DRC markers in 16 rules that stock
+blocks break too (run 28M).
 
-The ECO database's new cells sit under two module levels that the frozen
-database did not have (``u_residual/u_white_clamp`` and
-``u_residual/u_white_gate``). Up to release 1.0 the ECO created no module
-instance for them, so that OpenROAD's timer did not find those cells when
-it read the SPEF on the database (254 instance pins not found), and the
-ECO's Liberty views of release 1.0 timed those nets from placement
-estimates. From run 16 on, the ECO creates the module instances, the
-project's port clock report finds every SPEF pin on the ECO's views, and
-the Liberty views of the ECO database are written with the extracted
-parasitics of every net.
+The white level database's new cells sit under two module levels that the
+frozen database does not have (``u_residual/u_white_clamp`` and
+``u_residual/u_white_gate``). The ECO creates both module instances, so
+the project's port clock report finds every SPEF pin on the white level
+and start of frame views, and their Liberty views are written with the
+extracted parasitics of every net.
 
 12 Derivative in a 3:2 slot
 ===========================
@@ -247,16 +248,16 @@ The derivative ``dre_compact`` is the block for the next SoC's slot of
 database (white level clamp, start of frame on TUSER) and is laid out anew
 from the same patched RTL, so its cells, placement, clock tree and wires
 are its own and its spare pools are unused. For the SoC it differs from the
-released block as given in the following table.
+handed-over databases as given in the following table.
 
 =========================== ============================ ============================
-Item                        Released databases           Derivative
+Item                        Handed-over databases        Derivative
 =========================== ============================ ============================
 Die                         249.48 x 124.74 um, 2:1      194.4 x 129.6 um, 3:2
 Ports, order and edges      as listed in the LEF         the same, in the same order
-Stream pins                 west and east edges, below   the same edges, from 5.1 to
-                            the regfile row              90.9 um
-Clock, reset and scan pins  south edge, west of the      south edge, 5.6 to 27.6 um
+Stream pins                 west and east edges, below   the same edges, from 5.8 to
+                            the regfile row              90.5 um
+Clock, reset and scan pins  south edge, west of the      south edge, 5.8 to 23.9 um
                             weight banks                 from the west die edge
 Power straps                M9 and M8 at 10.8 um         the same, with M7 at 10.8 um
 Regfiles                    one north row of 14          a north row of 12, and the
@@ -267,11 +268,13 @@ Regfiles                    one north row of 14          a north row of 12, and 
 The views are those of Section 2 (GDS, LEF, Liberty at SS, TT and FF with
 an early view, netlist, SPEF, a standalone SDC for each mode and corner,
 pin order), built by ``make compact-handoff``, and its LEF is compared with
-the start of frame LEF for pin names, order, directions and uses. Clocking,
-boundary budgets, reset, test and spares are as in Sections 3 to 9. Its
-sign-off state is given in the README: the derivative is not signed off
-while four of its port registers take the clock up to 49.6 ps from the
-register mean at SS, against 47.15 ps, and its record row is missing (run
-26, ``runs/r18_compact_derivative.rst``). Its power on the workload is
-46.87 mW, 3.91 mW of it in the clock network, and its static IR drop 1.02%
-on VDD and 1.35% on VSS (run 26, sign-off).
+the start of frame LEF for pin names, order, directions and uses.
+Boundary budgets, reset, test and spares are as in Sections 4 to 9, with
+115 lockup latches on its chains. Its clock tree is its own: at SS the mean
+arrival at the registers is 387.3 ps and the port registers lie -24.2 to
++6.4 ps from it, at FF 218.1 ps and -19.6 to +3.9 ps (run 29C, the
+project's clock report). Its sign-off state is given in the README:
+SIGNOFF OPEN on its record row alone, which stays in ``signoff/pending``
+while the derivative's own job is deferred (run 29C). Its power on the
+workload is 46.81 mW, 3.93 mW of it in the clock network, and its static
+IR drop 1.03% on VDD and 1.07% on VSS (run 29C, sign-off).

@@ -36,12 +36,14 @@ those scripts the released chain was rebuilt and equals release 1.4 byte
 for byte at every stage (``runs/r18_compact_derivative.rst``, section 7).
 Commit ``a23b215`` then repaired the frozen RTL, so that both stream ports
 close at the first edge that samples ``rst_n`` low. Every database of the
-repaired RTL differs from release 1.4's. Run 28
-(``runs/r19_reset_repair.rst``) signs off the frozen, white level and start
-of frame databases of the repaired RTL, with the hold branch stage after
-the routed repair and a start of frame route that releases the held nets
-in a touched net's way. No release run (one ``make signoff`` from an empty
-``build/``) has been made of them, so release 1.4 stays the released set.
+repaired RTL differs from release 1.4's. The databases handed over are
+those of the repaired RTL, runs 28, 28E and 28M, each signed off whole
+(record R19, sections 6 and 7), with the hold branch stage after the
+routed repair and a start of frame route that releases the held nets in a
+touched net's way. No release run (one ``make signoff`` from an empty
+``build/``) has been made of them, so they carry no release number, and
+release 1.4, whose stream ports stay open for three cycles into a reset,
+is not handed over.
 
 2 Release 1.4
 =============

@@ -9,21 +9,17 @@ restored luma leaves six pixels a beat on another. The block is hardened
 flat in ASAP7 at 1.06 GHz (943 ps), with an 8 x 5 INT8 multiply-accumulate
 array and 16 SRAM macros.
 
-Release 1.4 delivers three databases: the frozen block, the white level ECO
-on its routed database, and the start of frame change, made with metal and
-vias alone on the white level database, which is the one the ISP takes. A
-fourth level, the derivative `dre_compact`, lays the start of frame function
-out again in the next SoC's 3:2 slot of 194.4 x 129.6 um.
-
-The RTL on the main branch closes both stream ports at the first edge that
-samples `rst_n` low and holds the RTL checks off after a scan shift (commit
-`a23b215`). Release 1.4 is built from the RTL before that repair (commit
-`b8aa56c`), whose stream ports stay open for three cycles into a reset.
-The four levels of the repaired RTL are laid out as runs 28 (28, 28E and
-28M) and 29C. The frozen, white level and start of frame databases are
-signed off (SIGNOFF PASS), and the derivative is SIGNOFF OPEN on the one
-item of `signoff/pending`, its record row. They are not yet a release (see
-State).
+Three databases are handed over, all built from the RTL of commit
+`a23b215` and signed off (SIGNOFF PASS): the frozen block (run 28), the
+white level ECO on its routed database (run 28E), and the start of frame
+change, made with metal and vias alone on the white level database (run
+28M), which is the one the ISP takes. In all three, both stream ports
+close at the first edge that samples `rst_n` low. A fourth level, the
+derivative `dre_compact`, lays the start of frame function out again in
+the next SoC's 3:2 slot of 194.4 x 129.6 um (run 29C); it is SIGNOFF OPEN
+on the one item of `signoff/pending`, its record row. The state of each
+level is given under State, and the hand-off views and integration notes
+in `doc/integration.rst`.
 
 ![Routed DRE at the same scale: start of frame database, run 28M (left), and the derivative, run 29C (right)](doc/img/dre_layout.png)
 
@@ -34,23 +30,12 @@ layout and run 28M's touched nets are pictured in
 
 ## Targets and results
 
-Each target of the specification is given below with the figures of the
-repaired RTL's runs 28 (frozen database), 28E (white level), 28M (start of
-frame) and 29C (the derivative). Run 28's frozen database is run 27's
-build from an empty `build/` (a fresh clone of commit `1fa9e8a`, flow
-of commit `eed7f76`) continued through the hold branch stage of commit
-`9300641`. The white level ECO was built on it with the flow of commit
-`a1623e6`, and the start of frame change with the route script of commit
-`78a1b1b`. The derivative is run 27's build continued through the hold
-branch stage and the power recovery with its slew bar (commit `221e679`),
-which leaves the frozen database as it was. The released levels were
-signed off between commits `a1623e6` and `8571ddd`, whose sign-off files
-differ only in a comment of `signoff/dre_metal.toml` and in the white
-level's hold row of `signoff/pending`, removed before its second run; the
-derivative at commit `221e679` with its slew row removed.
-Release 1.4's figures are in `doc/releases.rst`. Figures that rest on the
-SRAMs' typical-only views (timing through a macro, power, IR) are
-estimates.
+Each target of the specification is given below with the figures of runs
+28 (frozen database), 28E (white level), 28M (start of frame) and 29C (the
+derivative), from their sign-off runs and from the project's own scripts
+on their final views. How each was built is given under State. Figures
+that rest on the SRAMs' typical-only views (timing through a macro,
+power, IR) are estimates.
 
 | Target | Limit | Frozen (run 28) | White level (28E) | Start of frame (28M) | Derivative (29C) | Source |
 |---|---|---|---|---|---|---|
@@ -61,7 +46,7 @@ estimates.
 | Signal slew | 320 ps | pass | pass | pass | pass | sign-off |
 | Throughput, stripes of N = 20 | at most 40 cycles a pixel | 34.53 | 34.53 | 34.53 | 34.53 | `test=workload` |
 | Size | about 50,000 cells, ceiling 100,000 | 69,545 synthesized, 73,846 placed | 69,804, 73,977 | 69,723, 73,977 | 69,723, 73,598 | sign-off |
-| Starting utilization | 53% | 53.07% (outline of release 1.4) | unchanged | unchanged | 65.55% (set by the slot) | floorplan check |
+| Starting utilization | 53% | 53.07% (frozen outline) | unchanged | unchanged | 65.55% (set by the slot) | floorplan check |
 | Outline | 2:1 rectangle, fixed at freeze; the slot for the derivative | die 249.48 x 124.74 um | unchanged | unchanged | die 194.4 x 129.6 um, 3:2 (slot) | sign-off |
 | SLVT share | at most 32% | 11.01% | 11.09% | 11.09% | 9.52% | own script |
 | Routing layers | M1 to M7 signal, M8 and M9 power | 0 router violations | 0 | 0 | 0 | flow, sign-off |
@@ -80,58 +65,42 @@ The state of each level is given in the following table. The rows of
 `signoff/pending` list every item that fails on a built database, with its
 figure.
 
-| Level | Configuration | Release 1.4 (RTL `b8aa56c`) | Repaired RTL |
+| Level | Configuration | Run | State |
 |---|---|---|---|
-| Frozen | `signoff/dre.toml` | **SIGNOFF PASS** (run 25) | **SIGNOFF PASS** (run 28); own checks and hand-off checks pass |
-| White level ECO | `signoff/dre_eco.toml` | **SIGNOFF PASS** (run 25E) | **SIGNOFF PASS** (run 28E, its second whole run, after the stale hold row was removed); own checks and hand-off checks pass |
-| Start of frame | `signoff/dre_metal.toml` | **SIGNOFF PASS** (run 25M) | **SIGNOFF PASS** (run 28M); own checks and hand-off checks pass, and its LEF pins equal run 28E's |
-| Derivative | `signoff/dre_compact.toml` | -- | **SIGNOFF OPEN** (run 29C) on its record row alone, listed in `signoff/pending` while the derivative's own job is deferred; own checks and hand-off checks pass, and its LEF pin order equals run 28M's |
+| Frozen | `signoff/dre.toml` | 28 | **SIGNOFF PASS**; own checks and hand-off checks pass |
+| White level ECO | `signoff/dre_eco.toml` | 28E | **SIGNOFF PASS**; own checks and hand-off checks pass |
+| Start of frame | `signoff/dre_metal.toml` | 28M | **SIGNOFF PASS**; own checks and hand-off checks pass, and its LEF pins equal run 28E's |
+| Derivative | `signoff/dre_compact.toml` | 29C | **SIGNOFF OPEN** on its record row alone, listed in `signoff/pending` while the derivative's own job is deferred; own checks and hand-off checks pass, and its LEF pin order equals run 28M's |
 
-Release 1.4's three databases were built and signed off by one `make
-signoff THREADS=8` from an empty `build/` in a fresh clone of commit
-`10f1bce` (run 25, `runs/r17_release_1_4.rst`), with the own checks and the
-hand-off checks passing on all three. Run 27 (`runs/r19_reset_repair.rst`)
-was built from an empty `build/` in a fresh clone, the released chain at
-eight threads beside the derivative at seven. Its frozen and white level
-databases equal those of a second clean build of commit `eed7f76` byte for
-byte. They failed hold at three output data registers, each of which takes
-a fast and a slow branch from `m_axis_tready`; the routed repair buffers
-the port's net, which the slow branch's 7 ps of setup at SS cannot afford.
-The hold branch stage (`flow/hold_branch.tcl`) delays the fast branch
-alone. Run 28 continued run 27's `build/`: the frozen level from its routed
-repair through that stage, then the white level ECO and the start of frame
-change on its final database, and the derivative from its routed repair
-(record R19, sections 6 and 7). Each level was signed off as its database
-came out, with `--record` on the released levels (`runs/signoff.csv`).
-In the derivative (run 28C) the power recovery left one net over the slew
-limit. The recovery now keeps a slew bar, and run 29C is the derivative
-with it (record R19, section 7.3). A second build of commit `8571ddd`
-from an empty `build/` in a fresh clone (run 30, `make metal THREADS=8`)
-gave runs 28, 28E and 28M's stage databases, netlists and DEFs byte for
-byte (section 7.4). No `make signoff` from an empty `build/` has been run
-at the current flow, so these databases are not a release.
+Run 28's frozen database is a build from an empty `build/` in a fresh
+clone (commit `1fa9e8a`, flow of commit `eed7f76`) continued through the
+hold branch stage of commit `9300641`. The white level ECO was built on it
+with the flow of commit `a1623e6`, and the start of frame change with the
+route script of commit `78a1b1b`. The derivative is the same clone's
+build continued through the hold branch stage and the power recovery with
+its slew bar (commit `221e679`), which leaves the frozen database as it
+was. The three handed-over levels were signed off with `--record`
+(`runs/signoff.csv`) between commits `a1623e6` and `8571ddd`, whose
+sign-off files differ only in a comment of `signoff/dre_metal.toml` and
+in a row of `signoff/pending` that no longer applied, and the derivative
+at commit `221e679`. A second build of commit
+`8571ddd` from an empty `build/` in a fresh clone (run 30, `make metal
+THREADS=8`) gave runs 28, 28E and 28M's stage databases, netlists and
+DEFs byte for byte. The record of these runs is `runs/r19_reset_repair.rst`.
+
+No `make signoff` from an empty `build/` has been run at the current flow,
+so these databases carry no release number (see Releases).
 
 Every ECO and metal change script in the tree is used by these layouts,
 so none is kept outside the build.
 
 ## Releases
 
-Release 1.4 is commit `10f1bce`, built and signed off by run 25 (25, 25E,
-25M): one `make signoff THREADS=8` in a fresh clone with `build/` absent
-and an empty HOME, which exited 0 after 4 h 24 min. After it, the flow took
-per-level outline settings (`flow/levels/`), the derivative's flow
-(`flow/compact.mk`), hand-off SDCs that name their source database by its
-path in the repository, the routed repair retry after DRT-1231, the
-floorplan check's fraction and per-level outline, and the LEF pin order
-check, with the Makefile, CI and the sign-off configurations to match. The
-released chain was rebuilt with those scripts and equals release 1.4 byte
-for byte at every stage (`runs/r18_compact_derivative.rst`, section 7).
-The RTL repair of commit `a23b215` then changed every database. Run 28
-signs off the frozen, white level and start of frame databases of the
-repaired RTL, with the hold branch stage (commit `9300641`) and the start
-of frame route's release of held nets (commit `78a1b1b`); the release run
-that would make them a release is still to be made. Release 1.3 is commit `6d018c1` (run 23).
-The history of releases 1.0 to 1.4 is in `doc/releases.rst`.
+A release is a commit built and signed off by one `make signoff
+THREADS=8` in a fresh clone with `build/` absent. The last, release 1.4
+(commit `10f1bce`, run 25), is built from the RTL before the reset repair
+of commit `a23b215` and is not handed over. The history of releases 1.0 to
+1.4 is in `doc/releases.rst`.
 
 ## Use
 
@@ -158,7 +127,7 @@ six and the derivative's five (`make ci THREADS=6 COMPACT_THREADS=5`).
 | `python3 scripts/throughput.py` | Cycles per output pixel of the workload at each stripe width (default N = 1 to 5 and 20), from the model's cases and the testbench under Verilator |
 | `make -f flow/compact.mk ir-estimate` | Static IR estimate of the derivative's placed database at the candidate strap pitches of the specification |
 | `make handoff` | The hand-off views of all four databases (GDS, LEF, Liberty at SS, TT and FF with an early view, netlist, SPEF, a standalone SDC for each mode and corner, pin order), each SDC read back against that database's sign-off run, the Liberty model compared with flat timing, the start of frame database's LEF pins compared with the white level database's, and the derivative's LEF pin order compared with the start of frame database's |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of all four databases, the four whole sign-off runs and the project's own scripts on each set of final views, with the released chain (8 threads) beside the derivative (7 threads); fails if any of them fails |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of all four databases, the four whole sign-off runs and the project's own scripts on each set of final views, with the chain of the three handed-over levels (8 threads) beside the derivative (7 threads); fails if any of them fails |
 
 Thread counts are pinned by `THREADS` (default 8) and, for the derivative, `COMPACT_THREADS` (default 7). At eight threads every
 stage of the three levels has repeated byte for byte
@@ -183,5 +152,5 @@ repository. The flow reads the ASAP7 platform of `$FLOW_HOME` in place.
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off views and integration notes |
 | `doc/releases.rst` | Releases 1.0 to 1.4 |
-| `flow/levels/` | Outline settings of the released block and of the derivative |
+| `flow/levels/` | Outline settings of the block and of the derivative |
 | `runs/` | Table of layout runs and a record of each run that decided something |
