@@ -66,12 +66,12 @@ S3   medium   WEIGHTS behind a frame-start GEOMETRY    The parser accepts no bea
 ========
 
 The state of each covering test is given in the following table. The
-function results are from commit ``b8aa56c``, and the layout results from
-the whole sign-off runs of release 1.4's release run 25 and its white
-level ECO 25E, one ``make signoff`` from an empty ``build/``
-(``runs/r17_release_1_4.rst``), whose databases and figures equal runs 22
-and 23's byte for byte. ``runs/signoff.csv`` holds run 25's figures. A
-test that has not run yet says so.
+results are from the whole sign-off runs of the handed-over frozen and
+white level databases, runs 28 and 28E (RTL of commit ``a23b215``, record
+R19, sections 6 and 7), whose bench runs the function cases on the RTL,
+and from the project's own checks on their final views.
+``runs/signoff.csv`` holds the figures of runs 28, 28E and 28M. A test
+that has not run yet says so.
 
 ==== ===================================================================
 ID   Result
@@ -79,22 +79,23 @@ ID   Result
 R1   ``test=stripes`` passes
 R2   ``test=reset`` and ``test=resets`` pass, and sign-off gatesim passes
      every run on the synthesized and final netlists from three random
-     starts and from all ones (22 of 22)
-R3   Sign-off power reads 47.09 mW (frozen) and 47.08 mW (ECO) with the
+     starts and from all ones (22 of 22, run 28)
+R3   Sign-off power reads 47.46 mW (frozen) and 47.45 mW (ECO) with the
      stated macro power, and static IR drop passes on both rails at
-     1.49% and 1.19% (runs 25 and 25E)
+     1.62% (VDD) and 1.20% (VSS) on both (runs 28 and 28E)
 R4   The 11 frozen cases (field 0) pass unchanged on the patched RTL
      (sign-off bench) and on the ECO's synthesized and final netlists
      from three random starts and from all ones (sign-off gatesim, 24 of
-     24 with ``test=white``, run 25E)
+     24 with ``test=white``, run 28E)
 R5   ``test=workload`` passes
 R6   ``test=workload`` passes, and the RTL assertion never fires
 R7   ``test=white`` passes on the patched RTL (finding E1) and on the
-     ECO's synthesized and final netlists (sign-off gatesim, run 25E)
+     ECO's synthesized and final netlists (sign-off gatesim, run 28E)
 R8   Spare pools with SDFH are on the chains, and the scan shift
-     simulation passes through all 8 chains and their 102 lockup latches
-     on the final netlists of both databases (runs 25 and 25E)
-R9   Floorplan check passes at 53.07% on the frozen netlist
+     simulation passes through all 8 chains and their 111 lockup latches
+     on the final netlists of both databases (runs 28 and 28E)
+R9   Floorplan check passes at 53.07% on the frozen netlist and on run
+     28's final database
 R10  Counted in run record R01. Requantization is 28,176 cells, over the
      new budget too (Section 12 of the specification)
 R11  ``test=workload`` measures 34.53 cycles a pixel at P = 5, against
@@ -147,18 +148,18 @@ ID   Result
 ==== ===================================================================
 E1   ``test=white`` passes on the patched RTL (12 of 12 runs), and the
      sign-off gatesim runs every bench run on the ECO's final netlist
-     (run 14E, and again run 25E: 24 of 24 runs pass from three random
+     (run 14E, and again run 28E: 24 of 24 runs pass from three random
      starts and from all ones)
 E2   The ECO script takes 144 cells from the patched synthesis and
      reuses 21 spares under the new register names. Sign-off equiv of
      the final netlist against the resynthesized patched RTL passes
-     (run 14E; run 25E with 168 cells added)
+     (run 14E; run 28E with 173 cells added, 42 removed and 2 resized)
 E3   The spare gate's SE is on ``scan_en``, and the gate hangs on a
      register leaf net through a buffer, 6.3 ps from the register mean
      by the script's measure. Sign-off clocks (slew and port skew) and
      the scan shift through 8 chains pass on the ECO (run 14E: clock
-     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 25E: 51.8 ps and
-     27.4 ps)
+     slew 47.8 ps at TT, port skew 27.6 ps at SS; run 28E: 54.6 ps and
+     25.4 ps)
 E4   The incremental round rerouted only changed nets with 0
      violations in the frozen flow's repair rounds (62 nets in run 12, 82
      and 6 in run 13, 94 and 4 in run 14) and in the ECO on run 9. On
@@ -173,7 +174,8 @@ E4   The incremental round rerouted only changed nets with 0
      run 17E: 285, with the same checks passing
      (``runs/r11_release_rerun.rst``); run 21E: 274
      (``runs/r13_release_1_2.rst``); runs 22E and 25E: 297
-     (``runs/r14_release_1_3.rst``, ``runs/r17_release_1_4.rst``)
+     (``runs/r14_release_1_3.rst``, ``runs/r17_release_1_4.rst``); run
+     28E: 289 (record R19, section 7)
 E5   ``make eco-cases`` passes, and so does the bench of
      ``signoff/dre_eco.toml`` (12 of 12 runs)
 ==== ===================================================================
@@ -215,15 +217,14 @@ C5   medium   The routed slew repair gives every       The routed repair judges 
 ==== ======== ======================================== ============================================== ==========================================
 
 The state of each covering test is given in the following table, from
-release 1.4's release run 25 and its ECO 25E
-(``runs/r17_release_1_4.rst``), which repeated runs 22 and 23 byte for
-byte (``runs/r14_release_1_3.rst``, ``runs/r15_release_run.rst``).
+the handed-over frozen and white level databases, runs 28 and 28E (record
+R19), where a row names no other run.
 
 ==== ===================================================================
 ID   Result
 ==== ===================================================================
 C1   Both configurations hold the allowance, and the structure check
-     passes on runs 25 and 25E (102 latches listed). Without it the check
+     passes on runs 28 and 28E (111 latches listed). Without it the check
      failed on run 18 (98 latches not listed)
 C2   The step is out of the tree stage, and it was shown to leave no
      wire gain after the next legalization. Two more builds of release
@@ -233,17 +234,17 @@ C2   The step is out of the tree stage, and it was shown to leave no
      byte-identical ``4_1_cts.odb``, ``5_2_route.odb`` and final frozen
      databases, and three ECO builds byte-identical final ECO
      databases (``runs/r14_release_1_3.rst``)
-C3   Sign-off hold passes in both modes at every corner on runs 25 and
-     25E (worst +6.1 and +5.9 ps, at FF). The own latch check passes on
+C3   Sign-off hold passes in both modes at every corner on runs 28 and
+     28E (worst +5.6 and +5.7 ps, at FF). The own latch check passes on
      both (since commit ``a04b292``, which lets D sit behind buffers of
      the launching QN net) and fails on the planted latch on the
      capturing leaf, on the ``DHLx`` and on one behind an inverter
-C4   On both databases of run 25 the six SDCs read back with every port
-     group at 0.0 ps from sign-off's, and the corrected models at 0.0 ps
-     from flat timing; the bad SDC and the bad model fail. The model is
+C4   On run 28 the six SDCs read back with every port group at 0.0 ps
+     from sign-off's and on run 28E within 0.1 ps, and the corrected
+     models of both at 0.0 ps from flat timing; the bad SDC and the bad model fail. The model is
      corrected at the operating point that the check uses, so the check
      is not independent of the correction
-C5   Sign-off clock slew reads 51.8 ps at TT on runs 25 and 25E, and the
+C5   Sign-off clock slew reads 54.6 ps at TT on runs 28 and 28E, and the
      own port clock report passes at SS and FF on both (run 18's routed
      rounds added 6 ``BUFx4`` over 21 clock pins)
 ==== ===================================================================
@@ -267,10 +268,13 @@ M1   high     The committed cases expect TUSER on      The patched generator wri
               the frozen and white level case checks,
               and new runs exceed the bench's limit of
               twelve
-M2   high     A route that releases held nets or falls The route holds every untouched wire, never    nets_rerouted under the ``[frozen]``
-              back to a full route reroutes about 50   releases one and has no fallback. A violation  table of the metal level's sign-off, with
-              or 30,000 nets beyond the touched ones,  is cleared by routing the touched nets again,  the touched nets listed in the record
-              against a goal of 40                     and otherwise the stage fails
+M2   high     A route that releases held nets or falls The route holds every untouched wire and has   nets_rerouted under the ``[frozen]``
+              back to a full route reroutes about 50   no fallback. A violation is cleared by         table of the metal level's sign-off, with
+              or 30,000 nets beyond the touched ones,  routing the touched nets again; a held signal  the touched nets listed in the record
+              against a goal of 40                     net that shorts a touched net, or that a
+                                                       later violation pairs with one, is released
+                                                       and routed again (at most twelve), and
+                                                       otherwise the stage fails
 M3   high     Clocking the flag from the gated         The flag stays on its spare's own leaf, held   Hold in shift and function at FF in the
               geometry clock moves its clock pin and   by a spare AO22 whose select is the geometry   metal level's sign-off, and the scan shift
               both of its scan hops, at a hold margin  clock gate's enable                            simulation of its final netlist
@@ -288,9 +292,8 @@ M5   medium   An ``SDFHx1`` QN rises in about 334 ps   A spare ``INVx2`` drives 
 ==== ======== ======================================== ============================================== ==========================================
 
 The state of each covering test is given in the following table, from
-release 1.4's release run 25M (``runs/r17_release_1_4.rst``), whose
-database and figures equal run 24M's (``runs/r16_metal_start_of_frame.rst``),
-and the function runs of ``signoff/dre_metal.toml``.
+the handed-over start of frame database, run 28M (record R19, section 7),
+and the function runs of its sign-off run.
 
 ==== ===================================================================
 ID   Result
@@ -300,23 +303,26 @@ M1   The bench of the metal level passes 12 of 12 runs, coverage is 100%
      logic, the same survivors as the white level). ``make cases`` and
      ``make eco-cases`` pass byte for byte, and ``make metal-cases``
      regenerates the level's cases exactly
-M2   nets_rerouted is 24 against the goal of 40, with no held net
-     released. Corner spacing against held wires, which the router does
-     not judge on special wiring, failed the first whole sign-off run (10
-     violations); a second attempt under blockages routed 5 touched nets
-     again to 0
+M2   nets_rerouted is 27 against the goal of 40: the 24 touched nets and
+     three held nets released in the route's first two attempts, after a
+     short of a touched net against a held wire at a pin's way in, which
+     no blockage could cure; the third attempt ended with 0 violations.
+     In run 24M, with no held net released, corner spacing against held
+     wires, which the router does not judge on special wiring, had failed
+     the first whole sign-off run (10 violations)
 M3   The flag keeps its spare's clock pin. Hold passes in both modes at
-     every corner (+5.9 ps at FF, the white level database's), the flag's
-     own hold at FF is +112.2 ps, and the scan shift simulation passes
-     through all 8 chains of the final netlist
+     every corner (+5.9 ps at FF), the new paths through the flag keep
+     82.3 ps of hold at FF in the flow's timing, and the scan shift
+     simulation passes through all 8 chains of the final netlist
 M4   ``test=reset`` of the metal bench resets in mid-stripe, then sends a
      complete set, a frame start stripe (TUSER 1) and a stripe without the
      bit (TUSER 0), and passes. The four-state reset simulation passes on
      the final netlist
 M5   The pool's flops lie about 90 um from its gates, so no inverter sits
      beside the flag. The QN wire goes to one inverter, and signal slew
-     passes at 305.5 ps at SS, the worst of the database, at the far end
-     of that wire
+     passes; the worst of the database is 287.8 ps at SS, on a line
+     buffer pin, so the flag's wire is below it (in run 24M it was the
+     worst, 305.5 ps at its far end)
 ==== ===================================================================
 
 6 Derivative in a 3:2 slot
@@ -358,8 +364,9 @@ D5   low      The plan's placed-cell goal of 74,500    74,200, the ECO configura
 ==== ======== ======================================== ============================================== ==========================================
 
 The state of each covering test is given in the following table, from the
-derivative's runs 26a, 26b and 26 (``runs/r18_compact_derivative.rst``). The
-release run of the four levels has not been made yet.
+derivative's runs 26a, 26b and 26 (``runs/r18_compact_derivative.rst``) and
+its build of the repaired RTL with the same settings, run 29C (record R19,
+section 7.3). The release run of the four levels has not been made yet.
 
 ==== ===================================================================
 ID   Result
@@ -367,21 +374,23 @@ ID   Result
 D1   The placer counts 76.5% of the free core as movable area with the
      released padding. Density 0.82 with one site of padding (runs 26a
      and 26) and 0.72 without padding (run 26b) each routed globally with
-     0 overflow. Run 26a routed to 0 violations, and run 26 was signed off
-     with 0 router violations, DRC and LVS passing
-D2   The floorplan check passes run 26's placed and final databases (die 194.40 x 129.60 um, 3:2,
-     65.57%, eight facing pairs, pins, chains and layers) and fails the
+     0 overflow. Run 26a routed to 0 violations, and the sign-off runs of
+     runs 26 and 29C read 0 router violations, with DRC and LVS passing
+D2   The floorplan check passes run 26's placed and final databases (die
+     194.40 x 129.60 um, 3:2, 65.57%, eight facing pairs, pins, chains and
+     layers) and run 29C's final database (65.55%), and fails the
      bad case in every planted fault. With the released settings the
      frozen, white level and start of frame databases rebuild byte for
      byte (record R18, section 7)
-D3   No RTL changes and no stage is added. In run 26 the start of frame
-     level's bench passes every run, gate-level simulation of the final
-     netlist passes 24 of 24 items, and equivalence with the patched
+D3   No RTL changes and no stage is added. In runs 26 and 29C the start
+     of frame level's bench passes every run, gate-level simulation of the
+     final netlist passes 24 of 24 items, and equivalence with the patched
      sources passes
 D4   Peaks measured: 16.5 GB in the routed repair rounds, 13.2 GB in
      detailed route, and 18.3 GB on the machine for a whole sign-off run
      with a CI run beside it. ``make signoff`` runs
      the two chains side by side. Not yet shown in a release run
-D5   The goal is 74,200 placed cells. Run 26 has 73,424, and the goals
-     check passes (power 46.87 mW, clock power 3.91 mW)
+D5   The goal is 74,200 placed cells. Run 26 has 73,424 and run 29C
+     73,598, and the goals check passes on both (run 29C: power 46.81 mW,
+     clock power 3.93 mW)
 ==== ===================================================================

@@ -66,10 +66,11 @@ Each SDC is read with ``dre.v``, ``dre.spef`` and the kit's Liberty of the
 same corner, one corner a session, keeping its propagated clock, drivers,
 loads and derates. Read that way, every port group's setup and hold slack
 equals the block's sign-off figure to within 0.1 ps (runs 28, 28E and
-28M, ``make handoff``), and each Liberty model is within 5 ps of flat
-timing in every port group. The timing model is exact only at those
-drivers and loads with the same 5% derate on the block, holds for the
-functional mode alone, and must not be used for scan shift.
+28M, ``make handoff``), and each Liberty model gives every port group's
+flat-timing slack to 0.0 ps (the check allows 5 ps). The timing model is
+exact only at those drivers and loads with the same 5% derate on the
+block, holds for the functional mode alone, and must not be used for scan
+shift.
 
 Timing through the SRAM macros rests on their single typical view, derated
 in the constraints, so every figure that crosses a macro (the read paths,
