@@ -471,9 +471,13 @@ inverter, the mux.
 
 Only the touched nets are routed again (tie nets given up, new nets and
 nets that gain or lose a pin), against the held wires of every other net,
-on M1 to M7. No held net is released and there is no full route: a
-violation is cleared by routing the touched nets again, and otherwise the
-stage fails. The resizer's repair rounds do not run. The change has its own
+on M1 to M7. There is no full route. A violation is cleared by routing
+the touched nets again, under a blockage over its place; a held signal net
+that shorts a touched net, or that a violation from the second attempt on
+pairs with one, is released from the held wires and routed again with the
+touched nets, at most twelve in all, since a blockage cannot keep the
+router off a pin's way in. After five attempts the stage fails. The
+resizer's repair rounds do not run. The change has its own
 sign-off configuration, ``signoff/dre_metal.toml``, whose ``[frozen]`` table
 keeps outline, pins, pin order, placement and base layers of the white
 level database.
