@@ -65,9 +65,7 @@ ran. It exited 0 after 4 h 24 min. Its frozen and white level databases,
 netlists and DEF equal run 23's (release 1.3) byte for byte at every stage,
 and its start of frame databases equal run 24's, so the sign-off figures
 of all three equal runs 23, 23E and 24M. ``runs/signoff.csv``, recorded
-again on run 25's databases, came out byte for byte as committed. The
-commits after ``10f1bce`` on the main branch change only documents and run
-records.
+again on run 25's databases, came out byte for byte as committed.
 
 The figures of release 1.4 are given in the following table.
 
