@@ -112,8 +112,8 @@ placement, runs `signoff run --early` on both placed databases, and holds
 both to the floorplan and scan targets with the project's own checks and
 their bad cases. CI gives the mutants four threads, the frozen placement
 six and the derivative's five (`make ci THREADS=6 COMPACT_THREADS=5`).
-`.ci/run` on a clean clone of commit `a01b55d` with an empty HOME passed in
-13 min 27 s.
+`.ci/run` on a clean clone of commit `7e33dcd` with an empty HOME passed in
+12 min 40 s.
 
 | Target | Result |
 |---|---|
